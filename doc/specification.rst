@@ -1,0 +1,473 @@
+Andkhoy-PNC specification
+=========================
+
+Andkhoy-PNC removes the common phase error, the inter-carrier leakage and the
+receive image from the eight receive chains of a 5G FR2 transceiver. Each chain
+has its own hardened partition, ``pnc_chain``, placed eight times as
+``u_chain0`` to ``u_chain7``. The top level, ``pnc_top``, holds the logic that
+the chains share: the symbol sequencer, the pilot reference generator, the
+phase combiner, the register ring node and the bus pipelines between the die
+edges and the partitions. The design runs at 1.0 GHz on ASAP7.
+
+Ports and registers are listed in the interface document. The design review
+table records the faults found in the plan and where each is covered.
+
+Signal model
+------------
+
+A symbol carries 1,584 active bins, numbered n = 0 to 1583 in arrival order,
+lowest frequency first. Bins 0 to 791 are the lower sideband and bins 792 to
+1583 the upper sideband. The local oscillator sits midway between bins 791 and
+792, so the image of bin n falls on its mirror, bin 1583 - n.
+
+A received pilot bin y[k] is modelled as
+
+    y[k] = sum over l = -L..L of c[l] x[k - l]  +  beta conj(y[m(k)])
+
+where x is the known QPSK pilot reference, c[0] is the common phase error
+scaled by the chain gain, c[l] for l other than 0 are the leakage taps, beta is
+the image coefficient and m(k) = 1583 - k. L is the build parameter
+``LEAK_TAPS``. The partition fits c and beta from the pilots of each symbol and
+then removes them from every bin of the same symbol.
+
+Number formats
+--------------
+
+All arithmetic is in two's complement integers and is bit exact. The reference
+model (``model/pnc_model.py``) implements exactly the operations below, and the
+RTL must give identical results.
+
+=================  ======  ===========================================
+quantity           bits    meaning of integer v
+=================  ======  ===========================================
+bin, I and Q       16      v / 2^15
+pilot code         2       bit 1: I sign, bit 0: Q sign (1 = negative)
+solve word         18      v / 2^15, range -4 to just under 4
+phase estimate     16      v / 2^13
+combined phase     19      sum of eight phase estimates
+=================  ======  ===========================================
+
+A pilot code p gives x = (1 - 2 p[1]) + j (1 - 2 p[0]).
+
+The following primitives are used throughout. Shifts of negative numbers are
+arithmetic (floor).
+
+* ``sat(v, b)`` clamps v to the b-bit signed range. ``sat18(v)`` is ``sat(v, 18)``.
+* ``rnd(v, k)`` is ``(v + 2^(k-1)) >> k`` for k >= 1, and v for k = 0.
+* ``mul(a, b)`` is ``sat18(rnd(a * b, 15))``.
+* ``neg(a)`` is ``sat18(-a)``; ``add`` and ``sub`` saturate with ``sat18``.
+* ``cmul(a, b)`` for complex a and b forms the four exact products and returns
+  ``(sat18(rnd(aI bI - aQ bQ, 15)), sat18(rnd(aI bQ + aQ bI, 15)))``.
+* ``cmulc(a, b)`` is ``cmul(a, conj(b))``, where conj negates Q without
+  saturation (the operand is taken as the exact integer).
+* ``rmul(a, r)`` for complex a and real r is ``(mul(aI, r), mul(aQ, r))``.
+* ``scale(v, s)`` is ``sat18(v << s)`` for s >= 0 and ``sat18(rnd(v, -s))``
+  for s < 0. For a complex value it applies to both parts.
+* ``norm(m)`` for an integer m > 0 is the shift k for which ``m << k``
+  (k >= 0) or ``m >> -k`` (k < 0) lies in [2^14, 2^15).
+
+Reciprocal. ``recip(v)`` returns a pair (r, s) such that 1 / (v / 2^15) is
+about (r / 2^15) 2^s. A value v <= 0 is taken as 1.
+
+1. k = norm(v); u = v << k (k >= 0) or v >> -k (k < 0). u lies in [16384, 32767].
+2. x = 92521 - mul(61682, u).
+3. Three times: e = mul(u, x); x = mul(x, 65536 - e).
+4. Return (x, k).
+
+Inverse square root. ``rsqrt(v)`` returns (y, s) such that 1 / sqrt(v / 2^15)
+is about (y / 2^15) 2^s. A value v <= 0 is taken as 1.
+
+1. k = the even shift (a multiple of 2, possibly negative) for which u = v
+   shifted left by k lies in [8192, 32767]; a right shift truncates.
+2. y = 72090 - mul(40960, u).
+3. Three times: a = mul(y, y); b = mul(u, a); y = mul(y, 49152 - rnd(b, 1)).
+4. Return (y, k / 2).
+
+Phasor and magnitude of a complex value z with integer parts of any width:
+
+1. M = max(|zI|, |zQ|). If M = 0, the phasor is (32768, 0) and the magnitude 0.
+2. k = norm(M); zn = z shifted by k as in ``norm`` (truncating right shifts).
+3. q = add(mul(znI, znI), mul(znQ, znQ)); (y, s) = rsqrt(q).
+4. ``phasor(z)`` = (scale(mul(znI, y), s), scale(mul(znQ, y), s)).
+5. ``mag(z)`` = scale(mul(q, y), s - k).
+
+Pilot pattern
+-------------
+
+Pilots sit in N_c clusters of L_c consecutive bins in the lower sideband, with
+the first cluster at bin O and a cluster every S bins. Each lower pilot at bin
+n is mirrored by an upper pilot at bin 1583 - n. The pattern is set by the
+ring registers and is checked at commit. A commit is refused unless all of
+these hold:
+
+* 2L + 1 <= L_c <= 15
+* 1 <= N_c and N_c L_c <= 128
+* S >= L_c
+* O + (N_c - 1) S + L_c - 1 <= 791
+* the active tap count is at most L, and the iteration count is 6 to 12
+
+Pilot positions are indexed by q = 0 to N_p - 1 (N_p = N_c L_c), in ascending
+sideband index, which is the order of the clusters and of the bins in them.
+Pilot position q at sideband index j has a lower pilot at bin j and an upper
+pilot at bin 1583 - j.
+
+Pilot reference
+---------------
+
+The reference values come from the length-31 Gold sequence of 3GPP TS 38.211,
+section 5.2.1 (pseudo-random sequence generation), with N_C = 1600:
+
+* x1 starts with x1(0) = 1 and x1(1..30) = 0, and x1(n + 31) = x1(n + 3) xor x1(n).
+* x2(0..30) are the bits of c_init, bit 0 first, and
+  x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n).
+* c(n) = x1(n + 1600) xor x2(n + 1600).
+
+c_init = seed * 2^11 + symbol index, where seed is the 16-bit ring register
+and the symbol index is the 11-bit count described under symbol sequencing.
+Value v (v = 0 to 2 N_p - 1) has code bits p[1] = c(2v) and p[0] = c(2v + 1).
+Value 2q belongs to the lower pilot of position q and value 2q + 1 to its
+upper pilot. This is also the order of the broadcast.
+
+Pilot estimator
+---------------
+
+An observation position is a pilot position j whose neighbours j - L to j + L
+are in the same cluster, so each cluster gives L_c - 2L positions. Every
+position gives two observations, one in each sideband. Write xl[j] and xu[j]
+for the pilot values at lower bin j and upper bin 1583 - j, and Yl[j], Yu[j]
+for the received bins there, as complex integers.
+
+=============  =====================  ======  ======
+observation    a[l], l = -L..L         y       ym
+=============  =====================  ======  ======
+lower          xl[j - l]               Yl[j]   Yu[j]
+upper          xu[j + l]               Yu[j]   Yl[j]
+=============  =====================  ======  ======
+
+Over all observations the estimator accumulates exactly, in integers:
+
+* R[l][l'] = sum conj(a[l]) a[l']  (only l <= l' is needed)
+* RY[l] = sum conj(a[l]) y
+* S[l] = sum conj(a[l]) conj(ym)
+* T = sum y ym
+* G = sum |ym|^2
+* D = R[l][l] = 4 P, where P is the number of observation positions
+
+T and G need the estimator's one complex multiplier. The accumulators are wide
+enough for 128 positions without overflow (T and G need 42 bits).
+
+Solve
+-----
+
+The solve unit works in 18-bit solve words. Let N = 2L + 1 and index the taps
+i = 0 to N - 1 for l = i - L. La is the active tap count (0 to L) from the
+configuration. e is the bit length of D (D < 2^e <= 2D).
+
+Conversion:
+
+* A[i][i'] = R[l][l'] << (15 - e), with A[i'][i] = conj(A[i][i']) for i < i'.
+* A[i][i] = A[i][i] + 128. The small ridge keeps every pivot positive.
+* by[i] = sat18(RY[l] >> e), bs[i] = sat18(S[l] >> e).
+* t = sat18(T >> (15 + e)), g = sat18(G >> (15 + e)).
+* For every tap with |l| > La, row and column i of A are zero except
+  A[i][i] = 32768, and by[i] = bs[i] = 0.
+
+Gauss-Jordan elimination on the N x (N + 2) matrix [A | by | bs], without
+pivot search. For i = 0 to N - 1:
+
+1. (r, s) = recip(real part of A[i][i]).
+2. For each column k > i: A[i][k] = scale(rmul(A[i][k], r), s).
+3. For each row j other than i, with f = A[j][i] taken before the row
+   changes, and each column k > i: A[j][k] = sub(A[j][k], cmul(f, A[i][k])).
+
+Then cy[i] = A[i][N] and cs[i] = A[i][N + 1]. Also (rg, sg) = recip(g).
+
+Iterations. beta starts at (0, 0). The reference phasor ref is kept between
+symbols and is (32768, 0) after a core reset. Write c0 for c[L], the tap l = 0.
+For iteration 1 to the configured count:
+
+1. c[i] = sub(cy[i], cmul(beta, cs[i])) for every i.
+2. On a reference symbol, in iteration 1 only: ref = phasor(c0).
+3. est = cmulc(c0, ref). The partition sends
+   (sat(rnd(estI, 2), 16), sat(rnd(estQ, 2), 16)) as ``phase_est_data``.
+4. It waits for ``phase_common_data``, the combined vector V.
+5. p = phasor(V); m = mag(c0); w = cmul(p, ref); c0 = rmul(w, m).
+6. acc = t; then for i = 0 to N - 1: acc = sub(acc, cmul(conj(bs[i]), c[i])).
+   beta = scale(rmul(acc, rg), sg).
+
+Taps. After the last iteration:
+
+1. q0 = add(mul(c0I, c0I), mul(c0Q, c0Q)); (r0, s0) = recip(q0).
+2. w[L] = (scale(mul(c0I, r0), s0), scale(mul(neg(c0Q), r0), s0)).
+3. w2 = cmul(w[L], w[L]).
+4. For every i other than L: w[i] = neg of both parts of cmul(c[i], w2).
+
+Inactive taps give c[i] = 0 and so w[i] = 0. The fit assumes |c0| < 2, which
+holds for any bin level that the FFT delivers after its gain control.
+
+Compensation
+------------
+
+The compensator forms, for every bin, with exact products and one rounding:
+
+    ytilde[n] = sat16(y[n] - rnd(beta conj(y[1583 - n]), 15))
+
+part by part, and then
+
+    z[n] = sum over i = 0..N-1 of w[i] ytilde[n - (i - L)]
+
+with ytilde outside 0 to 1583 taken as zero, summed exactly and sent as
+(sat(rnd(zI, 15), 16), sat(rnd(zQ, 15), 16)). The window crosses the boundary
+between bins 791 and 792 like any other. ``eq_data`` carries z[n] for n = 0 to
+1583, one bin every second cycle, with ``eq_valid`` high for one cycle per bin.
+
+Symbol buffer and memory map
+----------------------------
+
+Each partition holds a ping-pong buffer of two halves. Each half holds one
+symbol in two sidebands, and each sideband spans two ``fakeram_256x64``
+macros behind a bank select, so the partition has eight macros. A bin and its
+mirror share the sideband index j (j = n for a lower bin, j = 1583 - n for an
+upper one) and are read in the same cycle from the two sidebands.
+
+=========================  ==========================================
+item                       value
+=========================  ==========================================
+word                       w = j >> 1, bins j = 2w (bits 31:0) and 2w + 1 (bits 63:32)
+bank, address              bank w[8], address w[7:0]
+bank 0                     words 0 to 255
+bank 1                     words 256 to 395 (addresses 0 to 139)
+bin format in a word       I in bits 31:16, Q in 15:0 of each half-word
+instance                   ``u_buf_h{half}_s{side}_b{bank}``, side 0 lower, 1 upper
+=========================  ==========================================
+
+The input packer pairs the two consecutive bins of each word (n = 2p and
+2p + 1 share a word in both sidebands, since 792 is even) and writes the word
+in the cycle after the second bin arrives. Only the addressed bank is
+enabled. At most three macros of a partition are active in one cycle: one
+writing, and the two sidebands of one bank reading.
+
+A read is registered directly after the 2:1 bank multiplexer, in the cycle
+after the macro's clock edge. Nothing else sits in that cycle.
+
+The simulation model of ``fakeram_256x64`` (``sim/fakeram_256x64.v``)
+overwrites on a write and drives X on ``rd_out`` in the cycle after an edge
+with ``ce_in`` low. The kit's own view ORs each write into the old word.
+
+Symbol flow in a partition
+--------------------------
+
+Each half is free, filling, full or busy.
+
+* A first bin (``fft_valid`` and ``fft_first``) starts a symbol. Its target
+  is the half that the last accepted symbol did not use. If that half is
+  free, the symbol fills it. Otherwise the symbol is dropped: its bins are
+  counted but not written, and ``status_overrun`` pulses.
+* A symbol ends when its 1,584th bin arrives, or when the next first bin
+  arrives before that (a short symbol, ``status_short``). Further bins after
+  the 1,584th are ignored and ``status_long`` pulses once per symbol.
+* At the end of each symbol, in order, the partition pulses ``fill_end``,
+  with ``fill_ok`` high if the symbol was written whole and low if it was
+  short or dropped. A written symbol leaves its half full.
+* ``sym_go`` takes the oldest full half to busy and starts processing;
+  ``sym_skip`` takes the oldest reported symbol off the queue and frees its
+  half, if it has one, without processing.
+* When the last output bin has left, the half is freed and ``proc_done``
+  pulses.
+
+The partition latches ``cfg_*`` and ``sym_ref`` in the cycle of ``sym_go``
+and uses only that copy until ``proc_done``.
+
+Schedule of one symbol
+----------------------
+
+=============================================  ============  ================
+step                                           unit          cycles, L = 1
+=============================================  ============  ================
+pilot values arrive, pass over pilot words      estimator     2 N_p + 20
+conversion, elimination, recip(g)               solve         under 800
+one iteration, including the combine            solve         under 300
+taps                                            solve         under 200
+compensation pass                               compensator   3,168 + 20
+=============================================  ============  ================
+
+At 12 iterations with N_p = 128 the total is under 8,000 cycles. The bound P
+that the sequencer relies on is 8,900 cycles from ``sym_go`` to the last
+output bin at any configuration. The testbench measures it as
+``symbol_cycles``. Every step has a latency that depends only on the
+configuration, so the eight partitions stay in lockstep.
+
+Symbol sequencing
+-----------------
+
+The sequencer in the top sees the eight chains' FFT streams at the west
+pipeline and the partitions' ``fill_end``, ``fill_ok`` and ``proc_done``.
+
+* The first flags of the eight chains must arrive in the same cycle. A chain
+  whose first flag differs from chain 0's sets its misaligned-first status.
+* ``fft_frame`` is sampled with chain 0's first bin. It restarts the symbol
+  index at 0. Otherwise the index counts every first bin of chain 0, dropped
+  symbols included, and wraps from 1119 to 0 (a 10 ms frame at 120 kHz
+  subcarrier spacing).
+* Each symbol takes the live configuration and the symbol index at chain 0's
+  first bin. Its pilot values are generated into the pilot store of its
+  parity while it arrives. There are two stores, so the broadcast of symbol k
+  cannot be overwritten by symbol k + 1.
+* A symbol is resolved when all eight partitions have reported its
+  ``fill_end``. It is processed only if all eight reported ``fill_ok``, a
+  valid configuration was bound to it and a frame start has been seen since
+  the last core reset. Otherwise the sequencer sends ``sym_skip`` and the
+  symbol counts as finished in every chain.
+* ``sym_go`` for a processed symbol goes out once every partition has
+  pulsed ``proc_done`` for the previous processed symbol. The first processed
+  symbol after a core reset carries ``sym_ref``.
+* After ``sym_go`` the top broadcasts the symbol's 2 N_p pilot values, one a
+  cycle, with ``pilot_valid`` high.
+
+All sequencing and configuration signals reach the eight partitions through
+the same number of registers.
+
+Phase combiner
+--------------
+
+Every partition registers ``phase_est_data`` at its pin and pulses
+``phase_est_valid``. The combiner adds the eight estimates, each sign-extended
+to 19 bits, or zero for a chain that the combine mask leaves out. It flags an
+iteration in which the eight valids are not all high in the same cycle
+(misaligned combine, per chain). The round trip is counted from the cycle in
+which a partition's ``phase_est`` register loads to the cycle in which all
+eight ``phase_common`` input registers hold the answer.
+
+=====  ==========================================  =====================
+cycle  register                                    place
+=====  ==========================================  =====================
+0      ``phase_est`` output register               each partition
+1      column sum of the two partitions             central channel
+2      sums of columns 0 + 1 and 2 + 3              central channel
+3      total                                        combiner
+4      ``phase_common`` output register            combiner
+5      broadcast repeater, one per column           central channel
+6      ``phase_common`` input register             each partition
+=====  ==========================================  =====================
+
+The target is 11 cycles, which leaves five in reserve.
+
+Configuration transfer
+----------------------
+
+The ring writes a staging set. A commit checks the staging set against the
+pattern limits, and if it passes and no request is outstanding, copies it
+into the hold set, sets the hold valid bit and toggles the request. The
+request crosses to ``core_clk`` through a two-stage synchronizer. While a
+request is outstanding the hold set never changes: a commit then is refused
+and sets the refused-commit flag. The core copies the hold set into its live
+set at the next first bin of chain 0 and returns the request as its
+acknowledge, which crosses back through a two-stage synchronizer.
+
+The live set is bound to each symbol at its first bin and carried with it to
+``sym_go``.
+
+Clocks and resets
+-----------------
+
+=============  ========================  ================  =================
+clock          ports                     ``func``          ``shift``
+=============  ========================  ================  =================
+``core_clk``   top and partition          1.000 ns          10 ns
+``ring_clk``   top only                   10 ns, async      10 ns
+=============  ========================  ================  =================
+
+Every register resets synchronously. ``core_rst_n`` and ``ring_rst_n`` are
+asynchronous active-low inputs of the top. Each passes a two-stage
+synchronizer in its own domain and is then distributed through registers: the
+partitions receive ``rst_n`` three ``core_clk`` cycles after the synchronizer,
+and the sequencer's reset is delayed to release in the same cycle. Every clock
+gate is held open while its domain is in reset.
+
+Reset of the core domain alone:
+
+* All core registers and partitions return to reset. Symbols in flight are
+  lost. The live set is invalid and the reference phasor returns to (1, 0).
+* The core asks the ring side to reissue its request. If the hold set is
+  valid, the ring side toggles the request once, and refuses commits until
+  the core has acknowledged it. The core loads the hold set only on that
+  request, so the copy never sees a changing hold set.
+* Symbols are skipped until a valid set is loaded and a frame start is seen.
+  The first symbol processed after that is the reference symbol.
+
+Reset of the ring domain alone:
+
+* The staging set, the ring node and the status registers return to reset.
+* The hold set, its valid bit and the request toggle keep their values. They
+  are cleared only while both domains are in reset. An outstanding request
+  then completes normally, and the live set always equals the last committed
+  set.
+
+Both resets together clear everything.
+
+Minimum reset lengths:
+
+==============  ===========================================================
+reset           minimum assertion
+==============  ===========================================================
+``core_rst_n``  16 ``core_clk`` cycles (2 synchronizer, 3 distribution,
+                1 clock-gate latch, and the 8-cycle deepest pipeline flush)
+``ring_rst_n``  4 ``ring_clk`` cycles and 16 ``core_clk`` cycles
+both            the longer of the two
+==============  ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset: FFT bins
+and ring frames during reset and in the cycles before the internal reset
+releases are ignored.
+
+Error behaviour
+---------------
+
+================================  =======================================
+event                             result
+================================  =======================================
+overrun                           symbol dropped, skipped in all chains
+short symbol                      symbol skipped in all chains
+long symbol                       extra bins ignored, symbol processed
+misaligned first flag             flag set, symbols still resolved
+misaligned combine                flag set, iteration goes on
+commit while request pending      refused, flag set
+commit with a bad pattern         refused, flag set
+================================  =======================================
+
+Partition structure
+-------------------
+
+==========================  ============================================
+module                      contents
+==========================  ============================================
+``pnc_chain``               port registers, units below
+``pnc_chain_control``       half states, symbol queue, configuration latch
+``pnc_packer``              bin count, pairing, buffer writes, status pulses
+``pnc_symbol_buffer``       eight ``pnc_sram_256x64``, bank select, read registers
+``pnc_estimator``           pilot window, accumulators, one complex multiplier
+``pnc_solve``               four ``pnc_seq_mult``, register file, microsequencer
+``pnc_compensator``         image cancellation and tap filter, three-stage multipliers
+``pnc_sram_256x64``         wrapper of ``fakeram_256x64``
+``pnc_clock_gate``          wrapper of ``ICGx1_ASAP7_75t_R``
+==========================  ============================================
+
+Buffer read port. A unit drives ``rd_req`` and ``rd_word`` (the word index
+w, 0 to 395) from its own registers in cycle t. The buffer applies them to the
+macros of the processing half in cycle t, and the two sidebands' words appear
+on ``rd_lower`` and ``rd_upper`` from the read registers in cycle t + 2.
+
+Estimator to solve. The estimator pulses ``done`` and holds its sums until
+its next ``start``: R as N (N + 1) / 2 complex entries of 12-bit parts in the
+order (l, l') with l <= l', row by row from l = -L; RY and S as N complex
+entries of 27-bit parts from l = -L; T as a complex value of 42-bit parts; G
+as 42 bits unsigned; D as 10 bits. A complex entry packs I above Q.
+
+Solve to compensator. The solve unit pulses ``done`` and holds w (N complex
+entries of 18-bit parts, from l = -L) and beta (18-bit parts) until its next
+``start``.
+
+Floorplan
+---------
+
+To be derived with the first placement.
