@@ -198,12 +198,15 @@ For iteration 1 to the configured count:
 Taps. After the last iteration:
 
 1. q0 = add(mul(c0I, c0I), mul(c0Q, c0Q)); (r0, s0) = recip(q0).
-2. w[L] = (scale(mul(c0I, r0), s0), scale(mul(neg(c0Q), r0), s0)).
-3. w2 = cmul(w[L], w[L]).
-4. For every i other than L: w[i] = neg of both parts of cmul(c[i], w2).
+2. w[L] = (scale(mul(c0I, r0), s0 - 3), scale(mul(neg(c0Q), r0), s0 - 3)),
+   which is 1 / (8 c0).
+3. For every i other than L: v = scale(cmul(c[i], w[L]), 3), which is
+   c[i] / c0, and w[i] = neg of both parts of cmul(v, w[L]).
 
-Inactive taps give c[i] = 0 and so w[i] = 0. The fit assumes |c0| < 2, which
-holds for any bin level that the FFT delivers after its gain control.
+The taps carry a factor 1/8 so that w[L] stays in range down to |c0| = 1/32.
+Forming c[i] / c0 first keeps the precision of the small leakage taps.
+Inactive taps give c[i] = 0 and so w[i] = 0. The fit needs 1/32 < |c0| < 2,
+that is pilots received between about 3% and 140% of full scale per part.
 
 Compensation
 ------------
@@ -217,7 +220,9 @@ part by part, and then
     z[n] = sum over i = 0..N-1 of w[i] ytilde[n - (i - L)]
 
 with ytilde outside 0 to 1583 taken as zero, summed exactly and sent as
-(sat(rnd(zI, 15), 16), sat(rnd(zQ, 15), 16)). The window crosses the boundary
+(sat(rnd(zI, 13), 16), sat(rnd(zQ, 13), 16)). With the factor 1/8 in the taps
+this puts a pilot of the reference, (1 + j) before the channel, at 0.5 + 0.5j
+of full scale, so compensated pilots and data keep 6 dB of headroom. The window crosses the boundary
 between bins 791 and 792 like any other. ``eq_data`` carries z[n] for n = 0 to
 1583, one bin every second cycle, with ``eq_valid`` high for one cycle per bin.
 

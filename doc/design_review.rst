@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later on the same terms. Each row gives a
+case that failed on the plan, its severity, the fix now in the specification,
+and the test or run that covers it. The run names are those of the
+testbenches (see ``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The radix-4 sequential multiplier with -X recoding is unsigned. With
+       Y = -1 it returns 262,143 X after 10 cycles, and Y = +1 takes 9, so
+       chains slip apart.
+     - high
+     - Operands sign-extended to 20 bits, always 10 digit steps, final carry
+       discarded. The combiner flags estimates that are not simultaneous.
+     - ``tests/unit`` multiplier test; top bench checks the eight estimates
+       arrive together
+   * - DR-2
+     - The kit's SRAM view ORs each write into the old word, so a word written
+       twice reads back the OR.
+     - high
+     - Own simulation model that overwrites and drives X while ``ce_in`` is
+       low.
+     - every run carries at least three symbols, so each half is written twice
+   * - DR-3
+     - A chain whose reference phase is 180 degrees got the common phase in
+       the shared frame, and beta came out 0.22 against 0.04.
+     - high
+     - c0 is set to \|c0\| times the combined phasor times the chain's own
+       reference phasor.
+     - top case with reference phases 0 to 315 degrees
+   * - DR-4
+     - A ring write landing at the core's copy can tear the set (0111 to 1000
+       read as 1111).
+     - high
+     - Staging set, hold set frozen while a request is outstanding, refused
+       commit flagged, pending bit readable.
+     - top bench commits while pending and writes staging during a copy
+   * - DR-5
+     - Pilot values broadcast in frequency order arrive after the estimator
+       needs them.
+     - medium
+     - Values are stored during input and broadcast in the estimator's read
+       order.
+     - fixed ``symbol_cycles`` in every run
+   * - DR-6
+     - A reset of the ring domain alone returns the request toggle to 0 and
+       loads defaults or misses a commit, by the parity of earlier updates.
+     - critical
+     - Hold set and request toggle cleared only when both domains are in
+       reset; the core reloads through a reissued request.
+     - top bench resets each domain alone after an even and an odd number of
+       commits
+   * - DR-7
+     - Starting a symbol at its last bin overruns on legal traffic.
+     - high
+     - ``sym_go`` for k waits for every chain to finish k - 1, and processing
+       is bounded at 8,900 cycles.
+     - spread and back-to-back symbols alternating at 12 iterations
+   * - DR-8
+     - A configuration copied at the next first bin changes taps inside
+       processing.
+     - medium
+     - The set is bound to a symbol at its first bin and latched at
+       ``sym_go``.
+     - configuration changed between and during symbols
+   * - DR-9
+     - After a core reset the reference phasor holds its reset value.
+     - medium
+     - The first processed symbol after a core reset is a reference symbol.
+     - core reset in mid-traffic, then outputs compared with the model
+   * - DR-10
+     - A CORDIC in the 11-cycle combine loop cannot close at 1.0 GHz SS.
+     - critical
+     - The top returns the summed vector in 6 cycles; each partition
+       normalizes it.
+     - ``combine_round_trip_cycles`` at RTL and on netlists
+   * - DR-11
+     - At 3 mW per SRAM the top drops about 4.7% with one feed point a bump.
+     - high
+     - 0.5% partition and 2.5% top; bumps fed along the M9 straps.
+     - sign-off ``ir`` at both levels (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Nothing aligned the pilot generator's symbol index with the
+       transmitter's. A core reset alone at symbol 37 restarted the index at
+       0, and no wrap was given.
+     - high
+     - ``fft_frame`` input sets the index to 0 with the first bin; the index
+       wraps from 1119 to 0; no symbol is processed after a core reset until
+       the first frame start.
+     - top bench frame-start and core-reset runs
+   * - SR-2
+     - With spread symbols, one pilot store was refilled by symbol k + 1
+       before symbol k's broadcast had ended.
+     - high
+     - Two pilot stores, used alternately with the buffer halves.
+     - top bench, last bin at 8,919 and next first bin at 8,920
+   * - SR-3
+     - A reference taken with an unconfigured pilot pattern persisted until
+       the next core reset.
+     - medium
+     - The hold set has a valid bit set by the first accepted commit; symbols
+       are skipped until a valid set is loaded.
+     - top bench, traffic before the first commit
+   * - SR-4
+     - After a core reset alone the hold set was copied without a handshake
+       and could tear.
+     - high
+     - The core asks the ring side to reissue its request and copies only on
+       that request.
+     - top bench, core reset after an even number of commits
+   * - SR-5
+     - A ring reset alone created a false request and loaded uncommitted
+       settings.
+     - high
+     - As DR-6: hold set and request toggle survive a ring reset alone.
+     - top bench, ring reset after an odd number of commits
+   * - SR-6
+     - One short symbol in one chain stopped all eight chains.
+     - high
+     - A symbol short or dropped in any chain is skipped in all eight, frees
+       its half and counts as finished.
+     - top bench, short symbol in one chain
