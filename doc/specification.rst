@@ -327,7 +327,9 @@ pipeline and the partitions' ``fill_end``, ``fill_ok`` and ``proc_done``.
   pulsed ``proc_done`` for the previous processed symbol. The first processed
   symbol after a core reset carries ``sym_ref``.
 * After ``sym_go`` the top broadcasts the symbol's 2 N_p pilot values, one a
-  cycle, with ``pilot_valid`` high.
+  cycle, with ``pilot_valid`` high. At the partition pins the first value
+  arrives exactly 8 cycles after ``sym_go``, and the values follow without a
+  gap.
 
 All sequencing and configuration signals reach the eight partitions through
 the same number of registers.
