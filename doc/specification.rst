@@ -417,8 +417,9 @@ Minimum reset lengths:
 ==============  ===========================================================
 reset           minimum assertion
 ==============  ===========================================================
-``core_rst_n``  16 ``core_clk`` cycles (2 synchronizer, 3 distribution,
-                1 clock-gate latch, and the 8-cycle deepest pipeline flush)
+``core_rst_n``  16 ``core_clk`` cycles: 2 in the synchronizer, 3 of
+                distribution, 1 at the partition pin, 1 for the clock-gate
+                latch, and 9 to clear the deepest pipeline
 ``ring_rst_n``  4 ``ring_clk`` cycles and 16 ``core_clk`` cycles
 both            the longer of the two
 ==============  ===========================================================

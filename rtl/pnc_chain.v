@@ -41,6 +41,7 @@ module pnc_chain #(
 
     reg         reset_q;
     wire        local_rst_n = reset_q;
+    wire        test_enable = scan_en | test_mode;
 
     reg  [31:0] fft_data_q;
     reg         fft_valid_q;
@@ -59,29 +60,29 @@ module pnc_chain #(
     reg  [9:0]  cfg_cluster_spacing_q;
     reg  [9:0]  cfg_cluster_offset_q;
 
-    reg  [2:0]  taps;
-    reg  [3:0]  iterations;
-    reg  [3:0]  cluster_len;
-    reg  [6:0]  cluster_count;
-    reg  [9:0]  cluster_spacing;
-    reg  [9:0]  cluster_offset;
-    reg         reference;
+    wire [2:0]  taps;
+    wire [3:0]  iterations;
+    wire [3:0]  cluster_len;
+    wire [6:0]  cluster_count;
+    wire [9:0]  cluster_spacing;
+    wire [9:0]  cluster_offset;
+    wire        reference;
 
-    wire        accept;
-    wire        target_free;
-    wire        target_half;
+    wire [1:0]  half_free;
+    wire        fill_start;
+    wire        fill_start_half;
     wire        packer_fill_end;
     wire        packer_fill_ok;
     wire        packer_fill_written;
     wire        packer_fill_half;
+    wire        packer_overrun;
+    wire        packer_short;
+    wire        packer_long;
     wire        write_enable;
     wire        write_half;
     wire        write_side;
     wire [8:0]  write_word;
     wire [63:0] write_data;
-    wire        packer_overrun;
-    wire        packer_short;
-    wire        packer_long;
 
     wire        read_half;
     wire        estimator_start;
@@ -97,9 +98,9 @@ module pnc_chain #(
     wire [63:0] rd_upper;
 
     wire        estimator_done;
-    wire [R_WIDTH-1:0]  sum_r;
-    wire [TAPS*54-1:0]  sum_ry;
-    wire [TAPS*54-1:0]  sum_s;
+    wire [R_WIDTH-1:0] sum_r;
+    wire [TAPS*54-1:0] sum_ry;
+    wire [TAPS*54-1:0] sum_s;
     wire [83:0] sum_t;
     wire [41:0] sum_g;
     wire [9:0]  sum_d;
@@ -122,7 +123,7 @@ module pnc_chain #(
         reset_q <= rst_n;
     end
 
-    // Register the inputs at their pins
+    // Register the inputs at their pins.
     // The input registers take the pin's reset, so that a transfer in the first cycle after rst_n rises reaches logic that has just left reset.
     always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -162,151 +163,149 @@ module pnc_chain #(
         end
     end
 
-    // Latch the configuration of the symbol at sym_go
-    always @(posedge core_clk) begin
-        if (!local_rst_n) begin
-            taps <= 3'd0;
-            iterations <= 4'd6;
-            cluster_len <= 4'd3;
-            cluster_count <= 7'd1;
-            cluster_spacing <= 10'd3;
-            cluster_offset <= 10'd0;
-            reference <= 1'b0;
-        end else if (sym_go_q) begin
-            taps <= cfg_taps_q;
-            iterations <= cfg_iterations_q;
-            cluster_len <= cfg_cluster_len_q;
-            cluster_count <= cfg_cluster_count_q;
-            cluster_spacing <= cfg_cluster_spacing_q;
-            cluster_offset <= cfg_cluster_offset_q;
-            reference <= sym_ref_q;
-        end
-    end
-
     pnc_packer u_packer (
-        .core_clk     (core_clk),
-        .rst_n        (local_rst_n),
-        .bin_valid    (fft_valid_q),
-        .bin_first    (fft_first_q),
-        .bin_data     (fft_data_q),
-        .target_free  (target_free),
-        .target_half  (target_half),
-        .accept       (accept),
-        .fill_end     (packer_fill_end),
-        .fill_ok      (packer_fill_ok),
-        .fill_written (packer_fill_written),
-        .fill_half    (packer_fill_half),
-        .write_enable (write_enable),
-        .write_half   (write_half),
-        .write_side   (write_side),
-        .write_word   (write_word),
-        .write_data   (write_data),
-        .overrun      (packer_overrun),
-        .short_symbol (packer_short),
-        .long_symbol  (packer_long)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .test_enable(test_enable),
+        .bin_valid(fft_valid_q),
+        .bin_first(fft_first_q),
+        .bin_data(fft_data_q),
+        .half_free(half_free),
+        .fill_start(fill_start),
+        .fill_start_half(fill_start_half),
+        .fill_end(packer_fill_end),
+        .fill_ok(packer_fill_ok),
+        .fill_written(packer_fill_written),
+        .fill_half(packer_fill_half),
+        .status_overrun(packer_overrun),
+        .status_short(packer_short),
+        .status_long(packer_long),
+        .write_enable(write_enable),
+        .write_half(write_half),
+        .write_side(write_side),
+        .write_word(write_word),
+        .write_data(write_data)
     );
 
     pnc_chain_control u_control (
-        .core_clk          (core_clk),
-        .rst_n             (local_rst_n),
-        .accept            (accept),
-        .fill_end          (packer_fill_end),
-        .fill_written      (packer_fill_written),
-        .fill_half         (packer_fill_half),
-        .sym_go            (sym_go_q),
-        .sym_skip          (sym_skip_q),
-        .estimator_done    (estimator_done),
-        .solve_done        (solve_done),
-        .compensator_done  (compensator_done),
-        .target_free       (target_free),
-        .target_half       (target_half),
-        .read_half         (read_half),
-        .estimator_start   (estimator_start),
-        .solve_start       (solve_start),
-        .compensator_start (compensator_start),
-        .proc_done         (control_proc_done)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .test_enable(test_enable),
+        .sym_go(sym_go_q),
+        .sym_skip(sym_skip_q),
+        .sym_ref(sym_ref_q),
+        .cfg_taps(cfg_taps_q),
+        .cfg_iterations(cfg_iterations_q),
+        .cfg_cluster_len(cfg_cluster_len_q),
+        .cfg_cluster_count(cfg_cluster_count_q),
+        .cfg_cluster_spacing(cfg_cluster_spacing_q),
+        .cfg_cluster_offset(cfg_cluster_offset_q),
+        .fill_start(fill_start),
+        .fill_start_half(fill_start_half),
+        .fill_end(packer_fill_end),
+        .fill_ok(packer_fill_ok),
+        .fill_written(packer_fill_written),
+        .fill_half(packer_fill_half),
+        .estimator_done(estimator_done),
+        .solve_done(solve_done),
+        .compensator_done(compensator_done),
+        .half_free(half_free),
+        .process_half(read_half),
+        .estimator_start(estimator_start),
+        .solve_start(solve_start),
+        .compensator_start(compensator_start),
+        .proc_done(control_proc_done),
+        .taps(taps),
+        .iterations(iterations),
+        .cluster_len(cluster_len),
+        .cluster_count(cluster_count),
+        .cluster_spacing(cluster_spacing),
+        .cluster_offset(cluster_offset),
+        .reference_symbol(reference)
     );
 
+    // The estimator and the compensator read in different phases of a symbol
     pnc_symbol_buffer u_buffer (
-        .core_clk     (core_clk),
-        .rst_n        (local_rst_n),
-        .write_enable (write_enable),
-        .write_half   (write_half),
-        .write_side   (write_side),
-        .write_word   (write_word),
-        .write_data   (write_data),
-        .read_half    (read_half),
-        .rd_req       (estimator_rd_req | compensator_rd_req),
-        .rd_word      (estimator_rd_req ? estimator_rd_word : compensator_rd_word),
-        .rd_lower     (rd_lower),
-        .rd_upper     (rd_upper)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .test_enable(test_enable),
+        .write_enable(write_enable),
+        .write_half(write_half),
+        .write_side(write_side),
+        .write_word(write_word),
+        .write_data(write_data),
+        .read_half(read_half),
+        .rd_req(estimator_rd_req | compensator_rd_req),
+        .rd_word(compensator_rd_req ? compensator_rd_word : estimator_rd_word),
+        .rd_lower(rd_lower),
+        .rd_upper(rd_upper)
     );
 
     pnc_estimator #(
-        .LEAK_TAPS (LEAK_TAPS)
+        .LEAK_TAPS(LEAK_TAPS)
     ) u_estimator (
-        .core_clk        (core_clk),
-        .rst_n           (local_rst_n),
-        .start           (estimator_start),
-        .cluster_len     (cluster_len),
-        .cluster_count   (cluster_count),
-        .cluster_spacing (cluster_spacing),
-        .cluster_offset  (cluster_offset),
-        .pilot_data      (pilot_data_q),
-        .pilot_valid     (pilot_valid_q),
-        .rd_lower        (rd_lower),
-        .rd_upper        (rd_upper),
-        .rd_req          (estimator_rd_req),
-        .rd_word         (estimator_rd_word),
-        .done            (estimator_done),
-        .sum_r           (sum_r),
-        .sum_ry          (sum_ry),
-        .sum_s           (sum_s),
-        .sum_t           (sum_t),
-        .sum_g           (sum_g),
-        .sum_d           (sum_d)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .start(estimator_start),
+        .cluster_len(cluster_len),
+        .cluster_count(cluster_count),
+        .cluster_spacing(cluster_spacing),
+        .cluster_offset(cluster_offset),
+        .pilot_data(pilot_data_q),
+        .pilot_valid(pilot_valid_q),
+        .rd_lower(rd_lower),
+        .rd_upper(rd_upper),
+        .rd_req(estimator_rd_req),
+        .rd_word(estimator_rd_word),
+        .done(estimator_done),
+        .sum_r(sum_r),
+        .sum_ry(sum_ry),
+        .sum_s(sum_s),
+        .sum_t(sum_t),
+        .sum_g(sum_g),
+        .sum_d(sum_d)
     );
 
     pnc_solve #(
-        .LEAK_TAPS (LEAK_TAPS)
+        .LEAK_TAPS(LEAK_TAPS)
     ) u_solve (
-        .core_clk     (core_clk),
-        .rst_n        (local_rst_n),
-        .start        (solve_start),
-        .taps         (taps),
-        .iterations   (iterations),
-        .reference    (reference),
-        .sum_r        (sum_r),
-        .sum_ry       (sum_ry),
-        .sum_s        (sum_s),
-        .sum_t        (sum_t),
-        .sum_g        (sum_g),
-        .sum_d        (sum_d),
-        .common_valid (phase_common_valid_q),
-        .common_data  (phase_common_data_q),
-        .est_valid    (est_valid),
-        .est_data     (est_data),
-        .done         (solve_done),
-        .tap_w        (tap_w),
-        .beta         (beta)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .start(solve_start),
+        .taps(taps),
+        .iterations(iterations),
+        .reference(reference),
+        .sum_r(sum_r),
+        .sum_ry(sum_ry),
+        .sum_s(sum_s),
+        .sum_t(sum_t),
+        .sum_g(sum_g),
+        .sum_d(sum_d),
+        .common_valid(phase_common_valid_q),
+        .common_data(phase_common_data_q),
+        .est_valid(est_valid),
+        .est_data(est_data),
+        .done(solve_done),
+        .tap_w(tap_w),
+        .beta(beta)
     );
 
     pnc_compensator #(
-        .LEAK_TAPS (LEAK_TAPS)
+        .LEAK_TAPS(LEAK_TAPS)
     ) u_compensator (
-        .core_clk    (core_clk),
-        .rst_n       (local_rst_n),
-        .test_enable (scan_en),
-        .start       (compensator_start),
-        .tap_w       (tap_w),
-        .beta        (beta),
-        .rd_req      (compensator_rd_req),
-        .rd_word     (compensator_rd_word),
-        .rd_lower    (rd_lower),
-        .rd_upper    (rd_upper),
-        .eq_valid    (compensator_eq_valid),
-        .eq_data     (compensator_eq_data),
-        .done        (compensator_done)
+        .core_clk(core_clk),
+        .rst_n(local_rst_n),
+        .test_enable(test_enable),
+        .start(compensator_start),
+        .tap_w(tap_w),
+        .beta(beta),
+        .rd_req(compensator_rd_req),
+        .rd_word(compensator_rd_word),
+        .rd_lower(rd_lower),
+        .rd_upper(rd_upper),
+        .eq_valid(compensator_eq_valid),
+        .eq_data(compensator_eq_data),
+        .done(compensator_done)
     );
 
     // Register the outputs at their pins

@@ -1,103 +1,168 @@
-// Partition symbol control
+// Partition control
 module pnc_chain_control (
-    input  wire core_clk,
-    input  wire rst_n,
-    input  wire accept,
-    input  wire fill_end,
-    input  wire fill_written,
-    input  wire fill_half,
-    input  wire sym_go,
-    input  wire sym_skip,
-    input  wire estimator_done,
-    input  wire solve_done,
-    input  wire compensator_done,
-    output wire target_free,
-    output wire target_half,
-    output reg  read_half,
-    output reg  estimator_start,
-    output reg  solve_start,
-    output reg  compensator_start,
-    output reg  proc_done
+    input  wire       core_clk,
+    input  wire       rst_n,
+    input  wire       test_enable,
+    input  wire       sym_go,
+    input  wire       sym_skip,
+    input  wire       sym_ref,
+    input  wire [2:0] cfg_taps,
+    input  wire [3:0] cfg_iterations,
+    input  wire [3:0] cfg_cluster_len,
+    input  wire [6:0] cfg_cluster_count,
+    input  wire [9:0] cfg_cluster_spacing,
+    input  wire [9:0] cfg_cluster_offset,
+    input  wire       fill_start,
+    input  wire       fill_start_half,
+    input  wire       fill_end,
+    input  wire       fill_ok,
+    input  wire       fill_written,
+    input  wire       fill_half,
+    input  wire       estimator_done,
+    input  wire       solve_done,
+    input  wire       compensator_done,
+    output wire [1:0] half_free,
+    output reg        process_half,
+    output reg        estimator_start,
+    output reg        solve_start,
+    output reg        compensator_start,
+    output wire       proc_done,
+    output reg  [2:0] taps,
+    output reg  [3:0] iterations,
+    output reg  [3:0] cluster_len,
+    output reg  [6:0] cluster_count,
+    output reg  [9:0] cluster_spacing,
+    output reg  [9:0] cluster_offset,
+    output reg        reference_symbol
 );
 
-    localparam [1:0] FREE = 2'd0;
-    localparam [1:0] FILLING = 2'd1;
-    localparam [1:0] FULL = 2'd2;
-    localparam [1:0] BUSY = 2'd3;
+    localparam [1:0] HALF_FREE = 2'd0;
+    localparam [1:0] HALF_FILLING = 2'd1;
+    localparam [1:0] HALF_FULL = 2'd2;
+    localparam [1:0] HALF_BUSY = 2'd3;
+    localparam [3:0] QUEUE_DEPTH = 4'd8;
 
-    reg [1:0] half_state [0:1];
-    reg       last_half;
+    reg  [3:0]  half_state;
+    reg  [23:0] queue;
+    reg  [2:0]  read_pointer;
+    reg  [2:0]  write_pointer;
+    reg  [3:0]  queue_count;
+    reg         processing;
 
-    reg [7:0] queue_written;
-    reg [7:0] queue_half;
-    reg [2:0] queue_read;
-    reg [2:0] queue_write;
+    wire        config_clock;
 
-    wire pop = sym_go | sym_skip;
-    wire head_written = queue_written[queue_read];
-    wire head_half = queue_half[queue_read];
+    // Queue entries are {written whole, has a half, half}, one per reported symbol
+    wire [2:0]  head = queue[read_pointer * 3 +: 3];
+    wire        head_whole = head[2];
+    wire        head_has_half = head[1];
+    wire        head_half = head[0];
+    wire        queue_empty = queue_count == 4'd0;
+    wire        queue_full = queue_count == QUEUE_DEPTH;
+    wire        pop = (sym_go | sym_skip) & ~queue_empty;
+    wire        go_accept = sym_go & ~queue_empty & head_whole & ~processing;
+    wire        release_head = pop & head_has_half & ~go_accept;
 
-    assign target_half = ~last_half;
-    assign target_free = half_state[target_half] == FREE;
+    // A symbol reported while the queue is full is lost; free its half so that it cannot block the buffer
+    wire        push = fill_end & (~queue_full | pop);
+    wire        push_lost = fill_end & ~push;
 
-    // Track the state of each half
-    integer index;
+    assign half_free[0] = half_state[1:0] == HALF_FREE;
+    assign half_free[1] = half_state[3:2] == HALF_FREE;
+    assign proc_done = compensator_done & processing;
+
+    // Half states
+    integer h;
+
     always @(posedge core_clk) begin
-        if (!rst_n) begin
-            half_state[0] <= FREE;
-            half_state[1] <= FREE;
-            last_half <= 1'b1;
-            read_half <= 1'b0;
-        end else begin
-            for (index = 0; index < 2; index = index + 1) begin
-                if (accept && target_half == index[0])
-                    half_state[index] <= FILLING;
-                else if (fill_end && fill_written && fill_half == index[0])
-                    half_state[index] <= FULL;
-                else if (sym_go && head_half == index[0])
-                    half_state[index] <= BUSY;
-                else if (sym_skip && head_written && head_half == index[0])
-                    half_state[index] <= FREE;
-                else if (compensator_done && read_half == index[0])
-                    half_state[index] <= FREE;
+        for (h = 0; h < 2; h = h + 1) begin
+            if (!rst_n) begin
+                half_state[2 * h +: 2] <= HALF_FREE;
+            end else if (fill_start && fill_start_half == h[0]) begin
+                half_state[2 * h +: 2] <= HALF_FILLING;
+            end else if (fill_end && fill_written && fill_half == h[0]) begin
+                half_state[2 * h +: 2] <= push_lost ? HALF_FREE : HALF_FULL;
+            end else if (go_accept && head_half == h[0]) begin
+                half_state[2 * h +: 2] <= HALF_BUSY;
+            end else if (release_head && head_half == h[0]) begin
+                half_state[2 * h +: 2] <= HALF_FREE;
+            end else if (proc_done && process_half == h[0]) begin
+                half_state[2 * h +: 2] <= HALF_FREE;
             end
-            if (accept)
-                last_half <= target_half;
-            if (sym_go)
-                read_half <= head_half;
         end
     end
 
-    // Queue the reported symbols in order
+    // Symbol queue
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            queue_written <= 8'd0;
-            queue_half <= 8'd0;
-            queue_read <= 3'd0;
-            queue_write <= 3'd0;
+            queue <= 24'd0;
+            read_pointer <= 3'd0;
+            write_pointer <= 3'd0;
+            queue_count <= 4'd0;
         end else begin
-            if (fill_end) begin
-                queue_written[queue_write] <= fill_written;
-                queue_half[queue_write] <= fill_half;
-                queue_write <= queue_write + 3'd1;
+            if (push) begin
+                queue[write_pointer * 3 +: 3] <= {fill_ok, fill_written, fill_half};
+                write_pointer <= write_pointer + 3'd1;
             end
-            if (pop)
-                queue_read <= queue_read + 3'd1;
+
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+
+            if (push && !pop) begin
+                queue_count <= queue_count + 4'd1;
+            end else if (pop && !push) begin
+                queue_count <= queue_count - 4'd1;
+            end
         end
     end
 
-    // Start the units in turn
+    // Processing sequence: estimator, solve, compensator
     always @(posedge core_clk) begin
         if (!rst_n) begin
+            processing <= 1'b0;
+            process_half <= 1'b0;
             estimator_start <= 1'b0;
             solve_start <= 1'b0;
             compensator_start <= 1'b0;
-            proc_done <= 1'b0;
         end else begin
-            estimator_start <= sym_go;
-            solve_start <= estimator_done;
-            compensator_start <= solve_done;
-            proc_done <= compensator_done;
+            if (go_accept) begin
+                processing <= 1'b1;
+                process_half <= head_half;
+            end else if (proc_done) begin
+                processing <= 1'b0;
+            end
+
+            estimator_start <= go_accept;
+            solve_start <= estimator_done & processing;
+            compensator_start <= solve_done & processing;
+        end
+    end
+
+    // Latch the configuration at sym_go
+    pnc_clock_gate u_config_gate (
+        .clock(core_clk),
+        .enable(go_accept | ~rst_n),
+        .test_enable(test_enable),
+        .gated_clock(config_clock)
+    );
+
+    always @(posedge config_clock) begin
+        if (!rst_n) begin
+            taps <= 3'd0;
+            iterations <= 4'd0;
+            cluster_len <= 4'd0;
+            cluster_count <= 7'd0;
+            cluster_spacing <= 10'd0;
+            cluster_offset <= 10'd0;
+            reference_symbol <= 1'b0;
+        end else begin
+            taps <= cfg_taps;
+            iterations <= cfg_iterations;
+            cluster_len <= cfg_cluster_len;
+            cluster_count <= cfg_cluster_count;
+            cluster_spacing <= cfg_cluster_spacing;
+            cluster_offset <= cfg_cluster_offset;
+            reference_symbol <= sym_ref;
         end
     end
 

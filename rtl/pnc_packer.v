@@ -2,108 +2,134 @@
 module pnc_packer (
     input  wire        core_clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        bin_valid,
     input  wire        bin_first,
     input  wire [31:0] bin_data,
-    input  wire        target_free,
-    input  wire        target_half,
-    output wire        accept,
-    output reg         fill_end,
-    output reg         fill_ok,
-    output reg         fill_written,
-    output reg         fill_half,
+    input  wire [1:0]  half_free,
+    output wire        fill_start,
+    output wire        fill_start_half,
+    output wire        fill_end,
+    output wire        fill_ok,
+    output wire        fill_written,
+    output wire        fill_half,
+    output wire        status_overrun,
+    output wire        status_short,
+    output wire        status_long,
     output reg         write_enable,
     output reg         write_half,
     output reg         write_side,
     output reg  [8:0]  write_word,
-    output reg  [63:0] write_data,
-    output reg         overrun,
-    output reg         short_symbol,
-    output reg         long_symbol
+    output reg  [63:0] write_data
 );
 
+    localparam [10:0] FIRST_UPPER_BIN = 11'd792;
     localparam [10:0] LAST_BIN = 11'd1583;
-    localparam [10:0] FIRST_UPPER = 11'd792;
+    localparam [8:0]  MIRROR_BASE = 9'd279;
 
-    reg        open;
-    reg        writing;
-    reg        half;
-    reg        long_flagged;
-    reg [10:0] count;
-    reg [31:0] first_of_pair;
+    reg  [10:0] bin_count;
+    reg         counting;
+    reg         writing;
+    reg         current_half;
+    reg         last_half;
+    reg         long_armed;
+    reg  [31:0] pair_data;
 
-    wire        first_bin = bin_valid & bin_first;
-    wire        next_bin = bin_valid & ~bin_first & open;
-    wire [10:0] bin_number = first_bin ? 11'd0 : count;
-    wire        upper = bin_number >= FIRST_UPPER;
-    wire [10:0] mirror = LAST_BIN - bin_number;
-    wire [10:0] side_index = upper ? mirror : bin_number;
-    wire        store_bin = first_bin ? target_free : (next_bin & writing);
+    wire        pair_clock;
+    wire        write_clock;
 
-    assign accept = first_bin & target_free;
+    // Classify the bin; a first bin always starts a symbol at bin 0
+    wire        first = bin_valid & bin_first;
+    wire        take = bin_valid & (bin_first | counting);
+    wire        target_half = ~last_half;
+    wire        accept = half_free[target_half];
+    wire        symbol_writing = bin_first ? accept : writing;
+    wire        symbol_half = bin_first ? target_half : current_half;
+    wire        second_of_pair = ~bin_first & bin_count[0];
+    wire        upper_bin = ~bin_first & (bin_count >= FIRST_UPPER_BIN);
+    wire        last_bin = take & ~bin_first & (bin_count == LAST_BIN);
+    wire        word_write = take & second_of_pair & symbol_writing;
 
-    // Count bins and track the open symbol
+    // Word index: ascending pairs in the lower sideband, descending in the upper; 791 - p is 279 - p modulo 512
+    wire [8:0]  word_index = upper_bin ? MIRROR_BASE - bin_count[9:1] : bin_count[9:1];
+
+    assign fill_start = first & accept;
+    assign fill_start_half = target_half;
+    assign fill_end = (first & counting) | last_bin;
+    assign fill_ok = last_bin & writing;
+    assign fill_written = writing;
+    assign fill_half = current_half;
+    assign status_overrun = first & ~accept;
+    assign status_short = first & counting;
+    assign status_long = bin_valid & ~bin_first & ~counting & long_armed;
+
+    // Track the symbol in progress
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            open <= 1'b0;
+            bin_count <= 11'd0;
+            counting <= 1'b0;
             writing <= 1'b0;
-            half <= 1'b0;
-            long_flagged <= 1'b0;
-            count <= 11'd0;
-        end else if (first_bin) begin
-            open <= 1'b1;
-            writing <= target_free;
-            half <= target_free ? target_half : half;
-            long_flagged <= 1'b0;
-            count <= 11'd1;
-        end else if (next_bin) begin
-            open <= count != LAST_BIN;
-            count <= count + 11'd1;
-        end else if (bin_valid & ~open & (count == LAST_BIN + 11'd1)) begin
-            long_flagged <= 1'b1;
-        end
-    end
-
-    // Report the end of each symbol
-    always @(posedge core_clk) begin
-        if (!rst_n) begin
-            fill_end <= 1'b0;
-            fill_ok <= 1'b0;
-            fill_written <= 1'b0;
-            fill_half <= 1'b0;
-            overrun <= 1'b0;
-            short_symbol <= 1'b0;
-            long_symbol <= 1'b0;
-        end else begin
-            fill_end <= (first_bin & open) | (next_bin & (count == LAST_BIN));
-            fill_ok <= next_bin & (count == LAST_BIN) & writing;
-            fill_written <= writing;
-            fill_half <= half;
-            overrun <= first_bin & ~target_free;
-            short_symbol <= first_bin & open;
-            long_symbol <= bin_valid & ~bin_first & ~open & (count == LAST_BIN + 11'd1) & ~long_flagged;
-        end
-    end
-
-    // Pair bins into words
-    always @(posedge core_clk) begin
-        if (!rst_n) begin
-            first_of_pair <= 32'd0;
+            current_half <= 1'b0;
+            last_half <= 1'b1;
+            long_armed <= 1'b0;
             write_enable <= 1'b0;
+        end else begin
+            if (take) begin
+                bin_count <= bin_first ? 11'd1 : bin_count + 11'd1;
+                counting <= ~last_bin;
+                writing <= symbol_writing;
+                current_half <= symbol_half;
+            end
+
+            if (fill_start) begin
+                last_half <= target_half;
+            end
+
+            if (last_bin) begin
+                long_armed <= 1'b1;
+            end else if (first | status_long) begin
+                long_armed <= 1'b0;
+            end
+
+            write_enable <= word_write;
+        end
+    end
+
+    // Hold the first bin of each pair
+    pnc_clock_gate u_pair_gate (
+        .clock(core_clk),
+        .enable((take & ~second_of_pair) | ~rst_n),
+        .test_enable(test_enable),
+        .gated_clock(pair_clock)
+    );
+
+    always @(posedge pair_clock) begin
+        if (!rst_n) begin
+            pair_data <= 32'd0;
+        end else begin
+            pair_data <= bin_data;
+        end
+    end
+
+    // Pack the pair: the even sideband index goes to bits 31:0, so the upper sideband swaps the bins
+    pnc_clock_gate u_write_gate (
+        .clock(core_clk),
+        .enable(word_write | ~rst_n),
+        .test_enable(test_enable),
+        .gated_clock(write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        if (!rst_n) begin
             write_half <= 1'b0;
             write_side <= 1'b0;
             write_word <= 9'd0;
             write_data <= 64'd0;
         end else begin
-            if (store_bin & ~bin_number[0])
-                first_of_pair <= bin_data;
-            write_enable <= store_bin & bin_number[0];
-            if (store_bin & bin_number[0]) begin
-                write_half <= first_bin ? target_half : half;
-                write_side <= upper;
-                write_word <= side_index[9:1];
-                write_data <= upper ? {first_of_pair, bin_data} : {bin_data, first_of_pair};
-            end
+            write_half <= symbol_half;
+            write_side <= upper_bin;
+            write_word <= word_index;
+            write_data <= upper_bin ? {pair_data, bin_data} : {bin_data, pair_data};
         end
     end
 

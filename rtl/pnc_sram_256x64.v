@@ -1,4 +1,4 @@
-// Symbol buffer SRAM wrapper
+// SRAM macro wrapper
 module pnc_sram_256x64 (
     input  wire        clk,
     input  wire        enable,
@@ -8,13 +8,13 @@ module pnc_sram_256x64 (
     output wire [63:0] read_data
 );
 
-    fakeram_256x64 u_ram (
-        .clk     (clk),
-        .ce_in   (enable),
-        .we_in   (write),
-        .addr_in (address),
-        .wd_in   (write_data),
-        .rd_out  (read_data)
+    fakeram_256x64 u_macro (
+        .clk(clk),
+        .ce_in(enable),
+        .we_in(write),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(read_data)
     );
 
 endmodule

@@ -1,23 +1,24 @@
-// Simulation model of fakeram_256x64
+// SRAM macro simulation model
 module fakeram_256x64 (
-    input  wire        clk,
-    input  wire        ce_in,
-    input  wire        we_in,
+    output reg  [63:0] rd_out,
     input  wire [7:0]  addr_in,
+    input  wire        we_in,
     input  wire [63:0] wd_in,
-    output reg  [63:0] rd_out
+    input  wire        clk,
+    input  wire        ce_in
 );
 
-    reg [63:0] mem [0:255];
+    reg [63:0] memory [0:255];
 
-    // Overwrite on a write and read the old word
+    // Read before write; a write replaces the word, unlike the kit's view that ORs into it
     always @(posedge clk) begin
         if (ce_in) begin
-            if (we_in)
-                mem[addr_in] <= wd_in;
-            rd_out <= mem[addr_in];
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
         end else begin
-            rd_out <= 64'bx;
+            rd_out <= {64{1'bx}};
         end
     end
 
