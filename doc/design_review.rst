@@ -85,7 +85,7 @@ First review
    * - DR-10
      - A CORDIC in the 11-cycle combine loop cannot close at 1.0 GHz SS.
      - critical
-     - The top returns the summed vector in 6 cycles; each partition
+     - The top returns the summed vector in 7 cycles; each partition
        normalizes it.
      - ``combine_round_trip_cycles`` at RTL and on netlists
    * - DR-11

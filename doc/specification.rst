@@ -349,15 +349,18 @@ eight ``phase_common`` input registers hold the answer.
 cycle  register                                    place
 =====  ==========================================  =====================
 0      ``phase_est`` output register               each partition
-1      column sum of the two partitions             central channel
-2      sums of columns 0 + 1 and 2 + 3              central channel
-3      total                                        combiner
-4      ``phase_common`` output register            combiner
-5      broadcast repeater, one per column           central channel
-6      ``phase_common`` input register             each partition
+1      estimate gated by its valid and the mask     central channel, under the column
+2      column sum of the two partitions             central channel, under the column
+3      sums of columns 0 + 1 and 2 + 3              central channel
+4      total                                        combiner
+5      ``phase_common`` output register            combiner
+6      broadcast repeater, one per column           central channel, under the column
+7      ``phase_common`` input register             each partition
 =====  ==========================================  =====================
 
-The target is 11 cycles, which leaves five in reserve.
+The target is 11 cycles, which leaves four in reserve. The gating register of
+cycle 1 was added after the first placement (run r02), where the mask, the
+gating and the column adder in one cycle missed by 76 ps.
 
 Configuration transfer
 ----------------------
@@ -475,7 +478,51 @@ Solve to compensator. The solve unit pulses ``done`` and holds w (N complex
 entries of 18-bit parts, from l = -L) and beta (18-bit parts) until its next
 ``start``.
 
+Size
+----
+
+``LEAK_TAPS`` is 1. At the first synthesis of the whole partition (run r02)
+L = 1 gave 48,414 cells, 6,917 of them flip-flops, and 7,048 um2 of standard
+cells. The unit syntheses put L = 2 about 13,000 cells higher (solve unit
+31,700 against 21,500, estimator 15,800 against 12,700), so L = 1 is the
+choice nearest the plan of 24,000 cells. The partition is twice the plan
+because the solve unit holds the whole augmented matrix, the right-hand sides
+and the iteration state in registers with synchronous reset, and because the
+speed mapping without full-adder cells adds inverters around every adder. The
+top's own logic is 13,666 cells against the plan's 12,000.
+
 Floorplan
 ---------
 
-To be derived with the first placement.
+The partition is sized from its synthesized area. Standard cells, grown by
+3% for placement buffers, and the eight SRAMs are divided by the target
+utilization of 54%:
+
+    (7,048 x 1.03 + 8 x 16.72 x 42) / 0.54 = 23,850 um2
+
+The core is as wide as the SRAM block needs: four 16.72 um columns, the 12 um
+channel inside each half and 12 um between the halves, which
+gives a core of 102.9 um. The height follows from the area, 232 um, and the
+die with 1.35 um margins is 105.6 x 237.1 um. The SRAMs stand at the north
+edge as four columns of two (bank 0 above bank 1), one column per sideband and
+half; the two columns of a half face each other across their 12 um channel,
+the left one mirrored (MY), so all address and data pins face the channel.
+The logic fills the 148 um below them. The south edge, which faces the top's
+central channel, carries the clock, reset, sequencing, combine, configuration
+and scan pins; the FFT pins are on the west edge and the equalizer pins on the
+east edge, below the SRAM block. ``build/pnc_chain/pin_order.tsv`` gives the
+order that the floorplan stage writes.
+
+The top places the eight partitions in two rows of four with 12 um channels
+between them and at the edges, the top row R0 and the bottom row MX, so that
+both rows turn their south edges to the central channel. The 80 x 80 um
+keep-out in the northeast corner adds an 80 um column east of the rows. With
+partitions of 105.6 x 237.1 um this gives a die of
+
+    5 x 12 + 4 x 105.6 + 80 = 562.5 um wide and 3 x 12 + 2 x 237.1 = 510 um high
+
+which is 1.10 : 1, not the 1.6 : 1 of the plan: the partition came out 1.5
+times taller than planned. The rectangle is fixed at RTL freeze, after the
+first routed run. The keep-out has a placement blockage and routing
+blockages on M1 to M4. The partitions route on M1 to M6, the top on M1 to M7,
+and M8 and M9 carry the top's supply mesh.

@@ -16,12 +16,12 @@ module pnc_booth_multiplier #(
 
     // Sign extension folded into one constant: sext(x) = {~x[18], x[17:0]} - 2^18 for each row
     function [WIDTH-1:0] sign_constant;
-        input integer digits;
+        input integer digit_count;
         integer k;
         reg [WIDTH-1:0] total;
         begin
             total = {WIDTH{1'b0}};
-            for (k = 0; k < digits; k = k + 1) begin
+            for (k = 0; k < digit_count; k = k + 1) begin
                 total = total - ({{(WIDTH - 1){1'b0}}, 1'b1} << (PART_BITS - 1 + 2 * k));
             end
             sign_constant = total;

@@ -166,7 +166,6 @@ module pnc_chain #(
     pnc_packer u_packer (
         .core_clk(core_clk),
         .rst_n(local_rst_n),
-        .test_enable(test_enable),
         .bin_valid(fft_valid_q),
         .bin_first(fft_first_q),
         .bin_data(fft_data_q),
@@ -190,7 +189,6 @@ module pnc_chain #(
     pnc_chain_control u_control (
         .core_clk(core_clk),
         .rst_n(local_rst_n),
-        .test_enable(test_enable),
         .sym_go(sym_go_q),
         .sym_skip(sym_skip_q),
         .sym_ref(sym_ref_q),
@@ -228,7 +226,6 @@ module pnc_chain #(
     pnc_symbol_buffer u_buffer (
         .core_clk(core_clk),
         .rst_n(local_rst_n),
-        .test_enable(test_enable),
         .write_enable(write_enable),
         .write_half(write_half),
         .write_side(write_side),

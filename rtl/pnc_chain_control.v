@@ -2,7 +2,6 @@
 module pnc_chain_control (
     input  wire       core_clk,
     input  wire       rst_n,
-    input  wire       test_enable,
     input  wire       sym_go,
     input  wire       sym_skip,
     input  wire       sym_ref,
@@ -42,20 +41,21 @@ module pnc_chain_control (
     localparam [1:0] HALF_BUSY = 2'd3;
     localparam [3:0] QUEUE_DEPTH = 4'd8;
 
-    reg  [3:0]  half_state;
-    reg  [23:0] queue;
+    reg  [1:0]  half_state0;
+    reg  [1:0]  half_state1;
+    reg  [7:0]  queue_whole;
+    reg  [7:0]  queue_has_half;
+    reg  [7:0]  queue_half;
     reg  [2:0]  read_pointer;
     reg  [2:0]  write_pointer;
     reg  [3:0]  queue_count;
     reg         processing;
 
-    wire        config_clock;
 
-    // Queue entries are {written whole, has a half, half}, one per reported symbol
-    wire [2:0]  head = queue[read_pointer * 3 +: 3];
-    wire        head_whole = head[2];
-    wire        head_has_half = head[1];
-    wire        head_half = head[0];
+    // One queue entry per reported symbol: written whole, has a half, which half
+    wire        head_whole = queue_whole[read_pointer];
+    wire        head_has_half = queue_has_half[read_pointer];
+    wire        head_half = queue_half[read_pointer];
     wire        queue_empty = queue_count == 4'd0;
     wire        queue_full = queue_count == QUEUE_DEPTH;
     wire        pop = (sym_go | sym_skip) & ~queue_empty;
@@ -66,41 +66,57 @@ module pnc_chain_control (
     wire        push = fill_end & (~queue_full | pop);
     wire        push_lost = fill_end & ~push;
 
-    assign half_free[0] = half_state[1:0] == HALF_FREE;
-    assign half_free[1] = half_state[3:2] == HALF_FREE;
+    assign half_free[0] = half_state0 == HALF_FREE;
+    assign half_free[1] = half_state1 == HALF_FREE;
     assign proc_done = compensator_done & processing;
 
     // Half states
-    integer h;
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            half_state0 <= HALF_FREE;
+        end else if (fill_start && !fill_start_half) begin
+            half_state0 <= HALF_FILLING;
+        end else if (fill_end && fill_written && !fill_half) begin
+            half_state0 <= push_lost ? HALF_FREE : HALF_FULL;
+        end else if (go_accept && !head_half) begin
+            half_state0 <= HALF_BUSY;
+        end else if (release_head && !head_half) begin
+            half_state0 <= HALF_FREE;
+        end else if (proc_done && !process_half) begin
+            half_state0 <= HALF_FREE;
+        end
+    end
 
     always @(posedge core_clk) begin
-        for (h = 0; h < 2; h = h + 1) begin
-            if (!rst_n) begin
-                half_state[2 * h +: 2] <= HALF_FREE;
-            end else if (fill_start && fill_start_half == h[0]) begin
-                half_state[2 * h +: 2] <= HALF_FILLING;
-            end else if (fill_end && fill_written && fill_half == h[0]) begin
-                half_state[2 * h +: 2] <= push_lost ? HALF_FREE : HALF_FULL;
-            end else if (go_accept && head_half == h[0]) begin
-                half_state[2 * h +: 2] <= HALF_BUSY;
-            end else if (release_head && head_half == h[0]) begin
-                half_state[2 * h +: 2] <= HALF_FREE;
-            end else if (proc_done && process_half == h[0]) begin
-                half_state[2 * h +: 2] <= HALF_FREE;
-            end
+        if (!rst_n) begin
+            half_state1 <= HALF_FREE;
+        end else if (fill_start && fill_start_half) begin
+            half_state1 <= HALF_FILLING;
+        end else if (fill_end && fill_written && fill_half) begin
+            half_state1 <= push_lost ? HALF_FREE : HALF_FULL;
+        end else if (go_accept && head_half) begin
+            half_state1 <= HALF_BUSY;
+        end else if (release_head && head_half) begin
+            half_state1 <= HALF_FREE;
+        end else if (proc_done && process_half) begin
+            half_state1 <= HALF_FREE;
         end
     end
 
     // Symbol queue
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            queue <= 24'd0;
+            queue_whole <= 8'd0;
+            queue_has_half <= 8'd0;
+            queue_half <= 8'd0;
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
             queue_count <= 4'd0;
         end else begin
             if (push) begin
-                queue[write_pointer * 3 +: 3] <= {fill_ok, fill_written, fill_half};
+                queue_whole[write_pointer] <= fill_ok;
+                queue_has_half[write_pointer] <= fill_written;
+                queue_half[write_pointer] <= fill_half;
                 write_pointer <= write_pointer + 3'd1;
             end
 
@@ -139,14 +155,7 @@ module pnc_chain_control (
     end
 
     // Latch the configuration at sym_go
-    pnc_clock_gate u_config_gate (
-        .clock(core_clk),
-        .enable(go_accept | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(config_clock)
-    );
-
-    always @(posedge config_clock) begin
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             taps <= 3'd0;
             iterations <= 4'd0;
@@ -155,7 +164,7 @@ module pnc_chain_control (
             cluster_spacing <= 10'd0;
             cluster_offset <= 10'd0;
             reference_symbol <= 1'b0;
-        end else begin
+        end else if (go_accept) begin
             taps <= cfg_taps;
             iterations <= cfg_iterations;
             cluster_len <= cfg_cluster_len;

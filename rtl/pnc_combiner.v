@@ -25,24 +25,31 @@ module pnc_combiner (
     wire        count_low;
     wire        count_high;
 
-    // Cycle 1: column sums of the top and bottom partitions
+    // Cycle 1: estimates gated by valid and mask, registered under each column
+    reg  [255:0] gated_q;
+    reg  [7:0]   gated_valid_q;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            gated_q <= 256'd0;
+            gated_valid_q <= 8'd0;
+        end else begin
+            gated_q <= phase_est_data & {{32{combine_mask[7] & phase_est_valid[7]}}, {32{combine_mask[6] & phase_est_valid[6]}},
+                                         {32{combine_mask[5] & phase_est_valid[5]}}, {32{combine_mask[4] & phase_est_valid[4]}},
+                                         {32{combine_mask[3] & phase_est_valid[3]}}, {32{combine_mask[2] & phase_est_valid[2]}},
+                                         {32{combine_mask[1] & phase_est_valid[1]}}, {32{combine_mask[0] & phase_est_valid[0]}}};
+            gated_valid_q <= phase_est_valid;
+        end
+    end
+
+    // Cycle 2: column sums of the top and bottom partitions
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_column
-            wire        use_top;
-            wire        use_bottom;
-            wire [15:0] top_i;
-            wire [15:0] top_q;
-            wire [15:0] bottom_i;
-            wire [15:0] bottom_q;
-
-            // Take an estimate only in its valid cycle and when the mask keeps it
-            assign use_top = combine_mask[c] & phase_est_valid[c];
-            assign use_bottom = combine_mask[c+4] & phase_est_valid[c+4];
-            assign top_i = phase_est_data[32*c+16 +: 16] & {16{use_top}};
-            assign top_q = phase_est_data[32*c +: 16] & {16{use_top}};
-            assign bottom_i = phase_est_data[32*(c+4)+16 +: 16] & {16{use_bottom}};
-            assign bottom_q = phase_est_data[32*(c+4) +: 16] & {16{use_bottom}};
+            wire [15:0] top_i = gated_q[32*c+16 +: 16];
+            wire [15:0] top_q = gated_q[32*c +: 16];
+            wire [15:0] bottom_i = gated_q[32*(c+4)+16 +: 16];
+            wire [15:0] bottom_q = gated_q[32*(c+4) +: 16];
 
             always @(posedge core_clk) begin
                 if (!rst_n) begin
@@ -52,13 +59,13 @@ module pnc_combiner (
                 end else begin
                     column_i_q[17*c +: 17] <= {top_i[15], top_i} + {bottom_i[15], bottom_i};
                     column_q_q[17*c +: 17] <= {top_q[15], top_q} + {bottom_q[15], bottom_q};
-                    column_valid_q[c] <= phase_est_valid[c] | phase_est_valid[c+4];
+                    column_valid_q[c] <= gated_valid_q[c] | gated_valid_q[c+4];
                 end
             end
         end
     endgenerate
 
-    // Cycle 2: sums of columns 0 + 1 and 2 + 3
+    // Cycle 3: sums of columns 0 + 1 and 2 + 3
     genvar p;
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_pair
@@ -86,7 +93,7 @@ module pnc_combiner (
         end
     endgenerate
 
-    // Cycle 3: total, cycle 4: output register
+    // Cycle 4: total, cycle 5: output register
     always @(posedge core_clk) begin
         if (!rst_n) begin
             total_i_q <= 19'd0;

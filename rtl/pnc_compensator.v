@@ -20,9 +20,9 @@ module pnc_compensator #(
     localparam TAPS = 2 * LEAK_TAPS + 1;
     localparam IMAGE_WIDTH = 35;
     localparam FILTER_WIDTH = (LEAK_TAPS > 1) ? 37 : 36;
-    localparam PRODUCT_ROWS = 3;
+    localparam PRODUCT_ROWS = 2;
     localparam FILTER_ROWS = 2 * TAPS * PRODUCT_ROWS + 1;
-    localparam FILTER_MIDDLE_ROWS = (LEAK_TAPS > 1) ? 7 : 4;
+    localparam FILTER_MIDDLE_ROWS = (LEAK_TAPS > 1) ? 5 : 3;
     localparam DELAY = 6;
     localparam Z_SHIFT = 13;
     localparam Z_BITS = FILTER_WIDTH - Z_SHIFT;

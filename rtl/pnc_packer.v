@@ -2,7 +2,6 @@
 module pnc_packer (
     input  wire        core_clk,
     input  wire        rst_n,
-    input  wire        test_enable,
     input  wire        bin_valid,
     input  wire        bin_first,
     input  wire [31:0] bin_data,
@@ -35,8 +34,6 @@ module pnc_packer (
     reg         long_armed;
     reg  [31:0] pair_data;
 
-    wire        pair_clock;
-    wire        write_clock;
 
     // Classify the bin; a first bin always starts a symbol at bin 0
     wire        first = bin_valid & bin_first;
@@ -96,36 +93,22 @@ module pnc_packer (
     end
 
     // Hold the first bin of each pair
-    pnc_clock_gate u_pair_gate (
-        .clock(core_clk),
-        .enable((take & ~second_of_pair) | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(pair_clock)
-    );
-
-    always @(posedge pair_clock) begin
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             pair_data <= 32'd0;
-        end else begin
+        end else if (take & ~second_of_pair) begin
             pair_data <= bin_data;
         end
     end
 
     // Pack the pair: the even sideband index goes to bits 31:0, so the upper sideband swaps the bins
-    pnc_clock_gate u_write_gate (
-        .clock(core_clk),
-        .enable(word_write | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(write_clock)
-    );
-
-    always @(posedge write_clock) begin
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             write_half <= 1'b0;
             write_side <= 1'b0;
             write_word <= 9'd0;
             write_data <= 64'd0;
-        end else begin
+        end else if (word_write) begin
             write_half <= symbol_half;
             write_side <= upper_bin;
             write_word <= word_index;

@@ -2,7 +2,6 @@
 module pnc_pilot_gen (
     input  wire        core_clk,
     input  wire        rst_n,
-    input  wire        test_enable,
     input  wire        fill_start,
     input  wire        fill_slot,
     input  wire [15:0] fill_seed,
@@ -50,8 +49,6 @@ module pnc_pilot_gen (
     wire        read_shift;
     wire        shift0;
     wire        shift1;
-    wire        store0_clock;
-    wire        store1_clock;
     wire [7:0]  read_row;
     wire [6:0]  position_count;
     wire        last_value;
@@ -95,33 +92,19 @@ module pnc_pilot_gen (
     assign shift0 = (write_row & ~fill_slot_q) | (read_shift & ~broadcast_slot_q);
     assign shift1 = (write_row & fill_slot_q) | (read_shift & broadcast_slot_q);
 
-    // Clock each store only while it shifts; the gates stay open in reset
-    pnc_clock_gate u_store0_gate (
-        .clock(core_clk),
-        .enable(shift0 | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(store0_clock)
-    );
-
-    pnc_clock_gate u_store1_gate (
-        .clock(core_clk),
-        .enable(shift1 | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(store1_clock)
-    );
-
-    always @(posedge store0_clock) begin
+    // Shift each store only while it fills or broadcasts
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             store0_q <= 512'd0;
-        end else begin
+        end else if (shift0) begin
             store0_q <= {gold_row, store0_q[511:8]};
         end
     end
 
-    always @(posedge store1_clock) begin
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             store1_q <= 512'd0;
-        end else begin
+        end else if (shift1) begin
             store1_q <= {gold_row, store1_q[511:8]};
         end
     end

@@ -2,7 +2,6 @@
 module pnc_sequencer (
     input  wire        core_clk,
     input  wire        rst_n,
-    input  wire        test_enable,
 
     input  wire [7:0]  fft_valid,
     input  wire [7:0]  fft_first,
@@ -238,7 +237,6 @@ module pnc_sequencer (
     pnc_pilot_gen u_pilot_gen (
         .core_clk(core_clk),
         .rst_n(rst_n),
-        .test_enable(test_enable),
         .fill_start(bind_take),
         .fill_slot(bind_target),
         .fill_seed(live_seed),

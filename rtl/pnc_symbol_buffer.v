@@ -2,7 +2,6 @@
 module pnc_symbol_buffer (
     input  wire        core_clk,
     input  wire        rst_n,
-    input  wire        test_enable,
     input  wire        write_enable,
     input  wire        write_half,
     input  wire        write_side,
@@ -19,7 +18,6 @@ module pnc_symbol_buffer (
     wire [7:0]      write_select;
     wire [7:0]      read_select;
     wire [15:0]     address;
-    wire            read_clock;
 
     reg             read_pending;
     reg             read_select_half;
@@ -129,21 +127,14 @@ module pnc_symbol_buffer (
     end
 
     // Read registers load only in the cycle after a read
-    pnc_clock_gate u_read_gate (
-        .clock(core_clk),
-        .enable(read_pending | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clock(read_clock)
-    );
-
     wire [2:0] lower_index = {read_select_half, 1'b0, read_select_bank};
     wire [2:0] upper_index = {read_select_half, 1'b1, read_select_bank};
 
-    always @(posedge read_clock) begin
+    always @(posedge core_clk) begin
         if (!rst_n) begin
             rd_lower <= 64'd0;
             rd_upper <= 64'd0;
-        end else begin
+        end else if (read_pending) begin
             rd_lower <= macro_data[lower_index * 64 +: 64];
             rd_upper <= macro_data[upper_index * 64 +: 64];
         end

@@ -110,7 +110,6 @@ module pnc_top #(
 
     // Scan links between the rows
     wire [15:0]  scan_link;
-    wire         clock_gate_test;
 
     // Synchronize the core reset
     pnc_reset_sync #(
@@ -534,7 +533,6 @@ module pnc_top #(
     pnc_sequencer u_sequencer (
         .core_clk(core_clk),
         .rst_n(central_rst_n),
-        .test_enable(clock_gate_test),
         .fft_valid(edge_fft_valid),
         .fft_first(edge_fft_first),
         .fft_frame(edge_fft_frame),
@@ -639,9 +637,6 @@ module pnc_top #(
         .event_long(report_long),
         .event_misaligned_combine(misaligned_combine)
     );
-
-    // Open the top's clock gates for scan shift and in test mode
-    assign clock_gate_test = scan_en | test_mode;
 
     // Chains 16 to 19 are the top's own and stay low until scan is stitched
     assign scan_out[19:16] = 4'd0;

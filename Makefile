@@ -1,0 +1,188 @@
+# Andkhoy-PNC implementation flow
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := build
+PLATFORM_DIR := $(CURDIR)/$(BUILD)/platform/asap7
+
+YOSYS ?= $(shell command -v yosys)
+OPENROAD ?= $(shell command -v openroad)
+TIMED = env time -f '$@: %e s elapsed, %M KB peak'
+STAMP := scripts/stamp.sh
+
+# Cells kept out of synthesis and repair; DFFHQx4 has no scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# RTL as the design descriptions list it; the top sees the partition as a black box
+CHAIN_RTL ?= $(shell python3 scripts/design_files.py designs/pnc_chain.json)
+TOP_RTL ?= $(shell python3 scripts/design_files.py designs/pnc_top.json --without pnc_chain)
+
+CHAIN := $(BUILD)/pnc_chain
+TOP := $(BUILD)/pnc_top
+COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
+
+.PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain abstract-chain \
+        synth-top floorplan-top place-top report-top check check-withdrawn check-floorplan \
+        early signoff clean-chain clean-top FORCE
+
+help:
+	@echo "targets: platform designs"
+	@echo "         synth-chain floorplan-chain place-chain report-chain abstract-chain"
+	@echo "         synth-top floorplan-top place-top report-top"
+	@echo "         check check-withdrawn check-floorplan early signoff clean-chain clean-top"
+
+# Technology set-up
+platform: $(BUILD)/platform/asap7.ready
+
+$(BUILD)/platform/asap7.sum: FORCE
+	@$(STAMP) $@ flow/platform.sh $(FLOW_HOME)/platforms/asap7/config.mk
+
+$(BUILD)/platform/asap7.ready: $(BUILD)/platform/asap7.sum
+	flow/platform.sh $(BUILD)/platform/asap7
+	touch $@
+
+# File lists from the RTL hierarchy
+designs:
+	python3 scripts/design_files.py --update designs/pnc_chain.json
+	python3 scripts/design_files.py --update designs/pnc_top.json
+
+# Synthesis by ORFS, up to its netlist
+define orfs_synth
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(NUM_CORES) \
+	  YOSYS_EXE=$(YOSYS) OPENROAD_EXE=$(OPENROAD) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) do-yosys-canonicalize
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(NUM_CORES) \
+	  YOSYS_EXE=$(YOSYS) OPENROAD_EXE=$(OPENROAD) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) do-yosys
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt
+	grep -E "cells$$|Chip area" $(BUILD)/$(1)/1_synth_stat.txt | tail -2
+endef
+
+# Own OpenROAD stage: level, script, log name, further settings
+define openroad_stage
+	mkdir -p $(BUILD)/$(1)/logs
+	$(4) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(TIMED) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+# Partition
+synth-chain: $(CHAIN)/1_synth.v
+floorplan-chain: $(CHAIN)/2_floorplan.odb
+place-chain: $(CHAIN)/3_place.odb
+report-chain: $(CHAIN)/3_place_timing.rpt
+abstract-chain: $(CHAIN)/pnc_chain.lef
+
+$(CHAIN)/1_synth.sum: $(BUILD)/platform/asap7.ready FORCE
+	@$(STAMP) $@ $(CHAIN_RTL) flow/pnc_chain/config.mk flow/scripts/synth.tcl flow/scripts/gate_sync_reset.v \
+	  constraints/pnc_chain.func.sdc $(BUILD)/platform/asap7.sum "$(DONT_USE_CELLS)"
+
+$(CHAIN)/1_synth.v: $(CHAIN)/1_synth.sum
+	$(call orfs_synth,pnc_chain,$(CHAIN_RTL))
+
+$(CHAIN)/2_floorplan.sum: $(CHAIN)/1_synth.v FORCE
+	@$(STAMP) $@ $< flow/pnc_chain/floorplan.tcl flow/pnc_chain/pdn.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+
+$(CHAIN)/2_floorplan.odb: $(CHAIN)/2_floorplan.sum
+	$(call openroad_stage,pnc_chain,flow/pnc_chain/floorplan.tcl,2_floorplan)
+
+$(CHAIN)/3_place.sum: $(CHAIN)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+
+$(CHAIN)/3_place.odb: $(CHAIN)/3_place.sum
+	$(call openroad_stage,pnc_chain,flow/scripts/place.tcl,3_place)
+
+$(CHAIN)/3_place_timing.rpt: $(CHAIN)/3_place.odb flow/scripts/report.tcl
+	$(call openroad_stage,pnc_chain,flow/scripts/report.tcl,3_place_timing)
+
+$(CHAIN)/abstract.sum: $(CHAIN)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/abstract.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+
+$(CHAIN)/pnc_chain.lef: $(CHAIN)/abstract.sum
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_SS,CORNER=SS)
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_TT,CORNER=TT)
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_FF,CORNER=FF)
+
+# Top level
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+report-top: $(TOP)/3_place_timing.rpt
+
+$(TOP)/1_synth.sum: $(BUILD)/platform/asap7.ready $(CHAIN)/pnc_chain.lef FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/pnc_top/config.mk flow/scripts/synth.tcl flow/scripts/gate_sync_reset.v \
+	  constraints/pnc_top.func.sdc $(BUILD)/platform/asap7.sum $(CHAIN)/pnc_chain.lef $(CHAIN)/pnc_chain_SS.lib \
+	  "$(DONT_USE_CELLS)"
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	$(call orfs_synth,pnc_top,$(TOP_RTL),CHAIN_VIEWS=$(CURDIR)/$(CHAIN))
+
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v FORCE
+	@$(STAMP) $@ $< flow/pnc_top/floorplan.tcl flow/pnc_top/pdn.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	  $(CHAIN)/pnc_chain.lef $(CHAIN)/pnc_chain_SS.lib
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	$(call openroad_stage,pnc_top,flow/pnc_top/floorplan.tcl,2_floorplan)
+
+$(TOP)/3_place.sum: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sum
+	$(call openroad_stage,pnc_top,flow/scripts/place.tcl,3_place)
+
+$(TOP)/3_place_timing.rpt: $(TOP)/3_place.odb flow/scripts/report.tcl
+	$(call openroad_stage,pnc_top,flow/scripts/report.tcl,3_place_timing)
+
+# Checks
+check: check-withdrawn check-floorplan
+
+check-withdrawn:
+	scripts/check_withdrawn.sh $(BUILD)
+
+check-floorplan: $(CHAIN)/3_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Constraints and taps of each level that exists
+early:
+	if [[ -f $(CHAIN)/3_place.odb ]]; then signoff run signoff/pnc_chain.toml --early $(CHAIN)/3_place.odb; fi
+	if [[ -f $(TOP)/3_place.odb ]]; then signoff run signoff/pnc_top.toml --early $(TOP)/3_place.odb; \
+	elif [[ -f $(TOP)/1_synth.v ]]; then signoff run signoff/pnc_top.toml --early $(TOP)/1_synth.v; fi
+
+# Sign-off of what the flow reaches so far: placement of both levels, then the checks
+signoff: report-chain report-top
+	$(MAKE) --no-print-directory check-withdrawn check-floorplan early
+	signoff run signoff/pnc_chain.toml --only lock,design
+	signoff run signoff/pnc_top.toml --only lock,design
+
+clean-chain:
+	rm -rf $(CHAIN)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
+
+include model/cases.mk
+
+# Continuous integration: model, unit test, benches and mutants, the partition through placement,
+# the top's netlist, early sign-off of both levels and the floorplan and scan checks
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+
+ci-function:
+	python3 model/test_model.py
+	tests/unit/run.sh
+	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_chain -j $(NUM_CORES)
+	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_top -j $(NUM_CORES)
+
+ci-flow: report-chain abstract-chain synth-top
+	$(MAKE) --no-print-directory check-withdrawn check-floorplan early

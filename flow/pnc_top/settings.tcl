@@ -1,0 +1,27 @@
+# pnc_top stage settings
+
+# Views and constraints
+set chain_views build/pnc_chain
+set macro_lefs [list $chain_views/pnc_chain.lef]
+proc macro_libraries {corner} {
+  return [list $::chain_views/pnc_chain_$corner.lib]
+}
+set func_sdc constraints/pnc_top.func.sdc
+
+# M8 and M9 carry only the supply mesh, and the platform gives them no resistance
+proc level_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Floorplan
+set channel 12.0
+set keepout 80.0
+set core_margin 1.35
+set partition_halo 1.0
+
+# Placement
+set place_density 0.50
+set routing_layers M1-M7
+set signal_layers M2-M7
+set clock_layers M4-M7

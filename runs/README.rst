@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the SS corner with
+5% derates and 30 ps uncertainty, placed with ideal clocks. Area is standard
+cell area without the SRAMs. Runs before routing have no overflow or DRC
+figure.
+
+=====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
+run    level       stage       WNS ps  TNS ps    hold ps   overflow  DRC       area um2  note
+=====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
+r01    pnc_chain   placement   +155.7  0         n/a       n/a       n/a       7,101     first synthesis of the whole partition
+r02    pnc_chain   placement   +164.3  0         n/a       n/a       n/a       7,048     48,414 cells, 53.1% utilization
+r02    pnc_top     placement   -75.8   -165.1    n/a       n/a       n/a       3,190     13,666 cells, combiner column sum misses
+m01    pnc_chain   mutants     n/a     n/a       n/a       n/a       n/a       n/a       baseline failed on the RTL as Yosys reads it
+p01    pnc_chain   placement   n/a     n/a       n/a       n/a       n/a       n/a       4,410 repair buffers without supply
+=====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
+
+Records: ``r02_first_placement.rst``, ``m01_mutant_baseline.rst``,
+``p01_unconnected_buffers.rst``.
