@@ -128,21 +128,21 @@ for a write the data word leaves unchanged and the write takes effect in the
 cycle of the data word. An unknown address reads 0 and ignores writes, and the
 done bit is still set.
 
-=======  =================  ====  ========  ==========================================
-address  register           bits  reset     meaning
-=======  =================  ====  ========  ==========================================
-0x00     ``COMMIT``         0     0         write 1: commit the staging set; reads 0
-0x01     ``TAPS``           2:0   1         active taps per side
-0x02     ``ITERATIONS``     3:0   6         iterations per symbol
-0x03     ``CLUSTER_LEN``    3:0   3         pilots per cluster
-0x04     ``CLUSTER_COUNT``  6:0   32        clusters
-0x05     ``CLUSTER_SPACING`` 9:0  24        cluster spacing
-0x06     ``CLUSTER_OFFSET`` 9:0   10        first pilot bin
-0x07     ``SEED``           15:0  0         Gold sequence seed
-0x08     ``COMBINE_MASK``   7:0   0xFF      chains in the combined phase
-0x10+c   ``CHAIN_STATUS``   4:0   0         chain c sticky flags, write 1 to clear
-0x18     ``STATUS``         3:0   0         block flags
-=======  =================  ====  ========  ==========================================
+=======  ===================  ====  =====  ========================================
+address  register             bits  reset  meaning
+=======  ===================  ====  =====  ========================================
+0x00     ``COMMIT``           0     0      write 1: commit the staging set; reads 0
+0x01     ``TAPS``             2:0   1      active taps per side
+0x02     ``ITERATIONS``       3:0   6      iterations per symbol
+0x03     ``CLUSTER_LEN``      3:0   3      pilots per cluster
+0x04     ``CLUSTER_COUNT``    6:0   32     clusters
+0x05     ``CLUSTER_SPACING``  9:0   24     cluster spacing
+0x06     ``CLUSTER_OFFSET``   9:0   10     first pilot bin
+0x07     ``SEED``             15:0  0      Gold sequence seed
+0x08     ``COMBINE_MASK``     7:0   0xFF   chains in the combined phase
+0x10+c   ``CHAIN_STATUS``     4:0   0      chain c sticky flags, write 1 to clear
+0x18     ``STATUS``           3:0   0      block flags
+=======  ===================  ====  =====  ========================================
 
 Registers 0x01 to 0x08 are the staging set and read back the staged value.
 

@@ -85,7 +85,7 @@ is about (y / 2^15) 2^s. A value v <= 0 is taken as 1.
 
 Phasor and magnitude of a complex value z with integer parts of any width:
 
-1. M = max(|zI|, |zQ|). If M = 0, the phasor is (32768, 0) and the magnitude 0.
+1. M = max(abs(zI), abs(zQ)). If M = 0, the phasor is (32768, 0) and the magnitude 0.
 2. k = norm(M); zn = z shifted by k as in ``norm`` (truncating right shifts).
 3. q = add(mul(znI, znI), mul(znQ, znQ)); (y, s) = rsqrt(q).
 4. ``phasor(z)`` = (scale(mul(znI, y), s), scale(mul(znQ, y), s)).
@@ -150,7 +150,7 @@ Over all observations the estimator accumulates exactly, in integers:
 * RY[l] = sum conj(a[l]) y
 * S[l] = sum conj(a[l]) conj(ym)
 * T = sum y ym
-* G = sum |ym|^2
+* G = sum of abs(ym)^2
 * D = R[l][l] = 4 P, where P is the number of observation positions
 
 T and G need the estimator's one complex multiplier. The accumulators are wide
@@ -169,7 +169,7 @@ Conversion:
 * A[i][i] = A[i][i] + 128. The small ridge keeps every pivot positive.
 * by[i] = sat18(RY[l] >> e), bs[i] = sat18(S[l] >> e).
 * t = sat18(T >> (15 + e)), g = sat18(G >> (15 + e)).
-* For every tap with |l| > La, row and column i of A are zero except
+* For every tap with abs(l) > La, row and column i of A are zero except
   A[i][i] = 32768, and by[i] = bs[i] = 0.
 
 Gauss-Jordan elimination on the N x (N + 2) matrix [A | by | bs], without
@@ -203,9 +203,9 @@ Taps. After the last iteration:
 3. For every i other than L: v = scale(cmul(c[i], w[L]), 3), which is
    c[i] / c0, and w[i] = neg of both parts of cmul(v, w[L]).
 
-The taps carry a factor 1/8 so that w[L] stays in range down to |c0| = 1/32.
+The taps carry a factor 1/8 so that w[L] stays in range down to abs(c0) = 1/32.
 Forming c[i] / c0 first keeps the precision of the small leakage taps.
-Inactive taps give c[i] = 0 and so w[i] = 0. The fit needs 1/32 < |c0| < 2,
+Inactive taps give c[i] = 0 and so w[i] = 0. The fit needs 1/32 < abs(c0) < 2,
 that is pilots received between about 3% and 140% of full scale per part.
 
 Compensation
@@ -483,13 +483,13 @@ Size
 
 ``LEAK_TAPS`` is 1. At the first synthesis of the whole partition (run r02)
 L = 1 gave 48,414 cells, 6,917 of them flip-flops, and 7,048 um2 of standard
-cells. The unit syntheses put L = 2 about 13,000 cells higher (solve unit
+cells; the RTL of run r03 gives 48,616 cells and 7,073 um2. The unit syntheses put L = 2 about 13,000 cells higher (solve unit
 31,700 against 21,500, estimator 15,800 against 12,700), so L = 1 is the
 choice nearest the plan of 24,000 cells. The partition is twice the plan
 because the solve unit holds the whole augmented matrix, the right-hand sides
 and the iteration state in registers with synchronous reset, and because the
 speed mapping without full-adder cells adds inverters around every adder. The
-top's own logic is 13,666 cells against the plan's 12,000.
+top's own logic is 13,469 cells (r03) against the plan's 12,000.
 
 Floorplan
 ---------
@@ -498,12 +498,12 @@ The partition is sized from its synthesized area. Standard cells, grown by
 3% for placement buffers, and the eight SRAMs are divided by the target
 utilization of 54%:
 
-    (7,048 x 1.03 + 8 x 16.72 x 42) / 0.54 = 23,850 um2
+    (7,073 x 1.03 + 8 x 16.72 x 42) / 0.54 = 23,894 um2
 
 The core is as wide as the SRAM block needs: four 16.72 um columns, the 12 um
 channel inside each half and 12 um between the halves, which
-gives a core of 102.9 um. The height follows from the area, 232 um, and the
-die with 1.35 um margins is 105.6 x 237.1 um. The SRAMs stand at the north
+gives a core of 102.9 um. The height follows from the area, 232.5 um, and the
+die with 1.35 um margins is 105.6 x 235.2 um. The SRAMs stand at the north
 edge as four columns of two (bank 0 above bank 1), one column per sideband and
 half; the two columns of a half face each other across their 12 um channel,
 the left one mirrored (MY), so all address and data pins face the channel.
@@ -517,11 +517,11 @@ The top places the eight partitions in two rows of four with 12 um channels
 between them and at the edges, the top row R0 and the bottom row MX, so that
 both rows turn their south edges to the central channel. The 80 x 80 um
 keep-out in the northeast corner adds an 80 um column east of the rows. With
-partitions of 105.6 x 237.1 um this gives a die of
+partitions of 105.6 x 235.2 um this gives a die of
 
-    5 x 12 + 4 x 105.6 + 80 = 562.5 um wide and 3 x 12 + 2 x 237.1 = 510 um high
+    5 x 12 + 4 x 105.6 + 80 = 562.5 um wide and 3 x 12 + 2 x 235.2 = 506.3 um high
 
-which is 1.10 : 1, not the 1.6 : 1 of the plan: the partition came out 1.5
+which is 1.11 : 1, not the 1.6 : 1 of the plan: the partition came out 1.5
 times taller than planned. The rectangle is fixed at RTL freeze, after the
 first routed run. The keep-out has a placement blockage and routing
 blockages on M1 to M4. The partitions route on M1 to M6, the top on M1 to M7,

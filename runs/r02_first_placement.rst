@@ -7,17 +7,17 @@ placed by the project's own floorplan and placement stages, with every flop
 swapped for its scan twin. Timing is at SS with 5% derates and 30 ps
 uncertainty, ideal clocks, after placement and ``repair_design``.
 
-=========================  ============  ============
-figure                     pnc_chain     pnc_top
-=========================  ============  ============
-cells after synthesis      48,414        13,666
-flip-flops                 6,917         4,073
-inferred clock gates       115           17
-die, um                    105.6 x 237.1 562.5 x 510.0
-utilization                53.1%         71.7%
-setup WNS, ps              +164.3        -75.8
-setup TNS, ps              0             -165.1
-=========================  ============  ============
+=====================  =============  =============
+figure                 pnc_chain      pnc_top
+=====================  =============  =============
+cells after synthesis  48,414         13,666
+flip-flops             6,917          4,073
+inferred clock gates   115            17
+die, um                105.6 x 237.1  562.5 x 510.0
+utilization            53.1%          71.7%
+setup WNS, ps          +164.3         -75.8
+setup TNS, ps          0              -165.1
+=====================  =============  =============
 
 The partition's worst path runs inside the solve unit's register file:
 

@@ -11,8 +11,9 @@ project's own Tcl stages.
 
 ![pnc_chain placed](runs/pnc_chain_place.png)
 
-The picture is the placed partition of run `r03`: the eight symbol-buffer
-SRAMs in four columns of two at the north edge, the logic below them.
+The picture is the placed partition of run r03: the eight symbol-buffer
+SRAMs in four columns of two at the north edge, the logic below them. The
+placed top is in `runs/pnc_top_place.png`.
 
 ## Status
 
@@ -21,22 +22,24 @@ full size; clock trees, routing and GDS are not built yet, so only the
 function checks and the early (pre-route) sign-off run. Every open item is in
 `signoff/pending`.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| iterations per symbol | at least 6 | 6 (top), 12 (partition workload) | `signoff --only bench`, r03, this commit |
-| cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | r03, this commit |
-| combine round trip | at most 11 cycles | 6 | top bench, r03, this commit |
-| partition setup slack at SS, placed, ideal clocks | within 50 ps of 1.0 ns | +164 ps | r03 |
-| top setup slack at SS, placed, ideal clocks | within 50 ps of 1.0 ns | -76 ps (open) | r02 |
-| partition cells | 24,000 planned | 48,414 (`LEAK_TAPS` = 1) | r02 |
-| top own cells | 12,000 planned | 13,666 | r02 |
-| partition utilization | 54% | 53.1% | r03 |
+| iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, r03 |
+| cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r03 |
+| combine round trip | at most 11 cycles | 7 | top bench, r03 |
+| partition setup slack at SS, placed, ideal clocks | no worse than -50 ps | +131.9 ps | r03 |
+| top setup slack at SS, placed, ideal clocks | no worse than -50 ps | +36.1 ps | r03 |
+| partition cells | 24,000 planned | 48,616 (`LEAK_TAPS` = 1) | r03 |
+| top own cells | 12,000 planned | 13,469 | r03 |
+| partition utilization | 54% | 53.0% | r03 |
+| die rectangle | about 1.6 : 1 | 562.5 x 506.3 um, 1.11 : 1 (open) | r03 |
 | SLVT share | at most 32% | 11.7% (partition synthesis) | r01 |
 | static IR drop | 3% per rail | not measured (no routed grid) | open |
 | setup and hold at SS and FF, routed | met | not measured | open |
-| withdrawn 256x128 SRAM in build | none | none in 571 files | `make check-withdrawn`, r03 |
+| withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn`, r03 |
 
-Figures of the bench are from RTL simulation; netlist simulation has not run.
+All figures are from commit `%COMMIT%` or its parent with the same RTL; the
+run records in `runs/` name what produced each one. Figures of the bench are from RTL simulation; netlist simulation has not run.
 Power and IR figures would rest on the typical-only SRAM model and will be
 estimates.
 
