@@ -23,11 +23,12 @@ module pnc_compensator #(
     localparam PRODUCT_ROWS = 2;
     localparam FILTER_ROWS = 2 * TAPS * PRODUCT_ROWS + 1;
     localparam FILTER_MIDDLE_ROWS = (LEAK_TAPS > 1) ? 5 : 3;
-    localparam DELAY = 6;
+    localparam FILTER_LATENCY = 6;
     localparam Z_SHIFT = 13;
     localparam Z_BITS = FILTER_WIDTH - Z_SHIFT;
 
-    // Slots are output bins n + L; the last L slots carry zeros past bin 1583
+    // Slots are output bins n + L; the last L slots carry zeros past bin 1583.
+    // The step count starts at -2, which covers the read latency before the first slot.
     localparam LAST_SLOT_NUMBER = 1583 + LEAK_TAPS;
     localparam LAST_STEP_NUMBER = 3167 + 2 * LEAK_TAPS;
     localparam [10:0] FIRST_EMIT_SLOT = LEAK_TAPS[10:0];
@@ -46,38 +47,39 @@ module pnc_compensator #(
     reg  [12:0] step;
     reg         word_down;
 
-    reg  [3:0]  op_flags;
-    reg  [15:0] op_y;
-    reg  [23:0] op_image_c;
-    reg  [23:0] op_image_d;
-    reg  [3:0]  i1_flags;
-    reg  [15:0] i1_y;
-    reg  [3:0]  i2_flags;
-    reg  [2*IMAGE_WIDTH-1:0] i2_rows;
-    reg  [3:0]  i3_flags;
-    reg  [15:0] i3_value;
+    // Flags of each part: {last, emit, imaginary, valid}
+    reg  [3:0]  operand_flags;
+    reg  [15:0] operand_y;
+    reg  [23:0] operand_image_c;
+    reg  [23:0] operand_image_d;
+    reg  [3:0]  image1_flags;
+    reg  [15:0] image1_y;
+    reg  [3:0]  image2_flags;
+    reg  [2*IMAGE_WIDTH-1:0] image2_rows;
+    reg  [3:0]  image3_flags;
+    reg  [15:0] image3_value;
     reg  [15:0] ytilde_real;
-    reg  [DELAY*4-1:0] delay_flags;
+    reg  [FILTER_LATENCY*4-1:0] latency_flags;
 
     reg  [TAPS*24-1:0] window_first;
     reg  [TAPS*24-1:0] window_second;
     reg         window_phase;
-    reg  [FILTER_MIDDLE_ROWS*FILTER_WIDTH-1:0] f2_rows;
-    reg  [2*FILTER_WIDTH-1:0] f3_rows;
-    reg  [Z_BITS-1:0] f4_sum;
+    reg  [FILTER_MIDDLE_ROWS*FILTER_WIDTH-1:0] filter2_rows;
+    reg  [2*FILTER_WIDTH-1:0] filter3_rows;
+    reg  [Z_BITS-1:0] filter4_sum;
     reg  [15:0] z_real;
 
-    // Gate the unit while no pass runs
-    wire [DELAY-1:0] delay_valid;
+    wire [FILTER_LATENCY-1:0] latency_valid;
 
     genvar d;
     generate
-        for (d = 0; d < DELAY; d = d + 1) begin : g_delay_valid
-            assign delay_valid[d] = delay_flags[4 * d];
+        for (d = 0; d < FILTER_LATENCY; d = d + 1) begin : g_latency_valid
+            assign latency_valid[d] = latency_flags[4 * d];
         end
     endgenerate
 
-    assign pipe_busy = op_flags[0] | i1_flags[0] | i2_flags[0] | i3_flags[0] | (|delay_valid);
+    // Gate the unit while no pass runs
+    assign pipe_busy = operand_flags[0] | image1_flags[0] | image2_flags[0] | image3_flags[0] | (|latency_valid);
 
     pnc_clock_gate u_clock_gate (
         .clock(core_clk),
@@ -153,19 +155,19 @@ module pnc_compensator #(
 
     always @(posedge compensator_clock) begin
         if (!rst_n) begin
-            op_flags <= 4'd0;
-            op_y <= 16'd0;
-            op_image_c <= 24'd0;
-            op_image_d <= 24'd0;
+            operand_flags <= 4'd0;
+            operand_y <= 16'd0;
+            operand_image_c <= 24'd0;
+            operand_image_d <= 24'd0;
         end else begin
-            op_flags <= {loading && part && slot == LAST_SLOT, slot >= FIRST_EMIT_SLOT, part, loading};
-            op_y <= blank ? 16'd0 : (part ? own_bin[15:0] : own_bin[31:16]);
-            op_image_c <= image_c_digits;
-            op_image_d <= image_d_digits;
+            operand_flags <= {loading && part && slot == LAST_SLOT, slot >= FIRST_EMIT_SLOT, part, loading};
+            operand_y <= blank ? 16'd0 : (part ? own_bin[15:0] : own_bin[31:16]);
+            operand_image_c <= image_c_digits;
+            operand_image_d <= image_d_digits;
         end
     end
 
-    // Image products: real part -bI mI - bQ mQ, imaginary part bI mQ - bQ mI
+    // Image products with the signs of y - beta conj(ym): real part -bI mI - bQ mQ, imaginary part bI mQ - bQ mI
     wire [PRODUCT_ROWS*IMAGE_WIDTH-1:0] image_c_rows;
     wire [PRODUCT_ROWS*IMAGE_WIDTH-1:0] image_d_rows;
 
@@ -176,7 +178,7 @@ module pnc_compensator #(
         .core_clk(compensator_clock),
         .rst_n(rst_n),
         .coefficient(beta[35:18]),
-        .digits(op_image_c),
+        .digits(operand_image_c),
         .product_rows(image_c_rows)
     );
 
@@ -187,7 +189,7 @@ module pnc_compensator #(
         .core_clk(compensator_clock),
         .rst_n(rst_n),
         .coefficient(beta[17:0]),
-        .digits(op_image_d),
+        .digits(operand_image_d),
         .product_rows(image_d_rows)
     );
 
@@ -196,7 +198,7 @@ module pnc_compensator #(
     wire [2*IMAGE_WIDTH-1:0]                  image_reduced;
 
     assign image_rows = {
-        {{(IMAGE_WIDTH - 31){i1_y[15]}}, i1_y, 1'b0, 14'h3fff},
+        {{(IMAGE_WIDTH - 31){image1_y[15]}}, image1_y, 1'b0, 14'h3fff},
         image_d_rows,
         image_c_rows
     };
@@ -220,28 +222,28 @@ module pnc_compensator #(
         .SPLIT(18),
         .DROP(15)
     ) u_image_adder (
-        .a(i2_rows[IMAGE_WIDTH-1:0]),
-        .b(i2_rows[2*IMAGE_WIDTH-1:IMAGE_WIDTH]),
+        .a(image2_rows[IMAGE_WIDTH-1:0]),
+        .b(image2_rows[2*IMAGE_WIDTH-1:IMAGE_WIDTH]),
         .sum(image_shifted)
     );
 
     always @(posedge compensator_clock) begin
         if (!rst_n) begin
-            i1_flags <= 4'd0;
-            i1_y <= 16'd0;
-            i2_flags <= 4'd0;
-            i2_rows <= {(2 * IMAGE_WIDTH){1'b0}};
-            i3_flags <= 4'd0;
-            i3_value <= 16'd0;
+            image1_flags <= 4'd0;
+            image1_y <= 16'd0;
+            image2_flags <= 4'd0;
+            image2_rows <= {(2 * IMAGE_WIDTH){1'b0}};
+            image3_flags <= 4'd0;
+            image3_value <= 16'd0;
             ytilde_real <= 16'd0;
         end else begin
-            i1_flags <= op_flags;
-            i1_y <= op_y;
-            i2_flags <= i1_flags;
-            i2_rows <= image_reduced;
-            i3_flags <= i2_flags;
-            i3_value <= image_value;
-            ytilde_real <= i3_value;
+            image1_flags <= operand_flags;
+            image1_y <= operand_y;
+            image2_flags <= image1_flags;
+            image2_rows <= image_reduced;
+            image3_flags <= image2_flags;
+            image3_value <= image_value;
+            ytilde_real <= image3_value;
         end
     end
 
@@ -250,7 +252,7 @@ module pnc_compensator #(
     // and the real part needs -wQ tQ; this keeps the sign select off the multiplier path.
     localparam [23:0] DIGIT_SIGNS = 24'h924924;
 
-    wire window_shift = i3_flags[0] & i3_flags[1];
+    wire window_shift = image3_flags[0] & image3_flags[1];
     wire [TAPS*24-1:0] window_signs = {TAPS{DIGIT_SIGNS}};
     wire [23:0] ytilde_real_digits;
     wire [23:0] ytilde_imaginary_digits;
@@ -262,7 +264,7 @@ module pnc_compensator #(
     );
 
     pnc_booth_encoder u_imaginary_encoder (
-        .data(i3_value),
+        .data(image3_value),
         .negate(1'b0),
         .digits(ytilde_imaginary_digits)
     );
@@ -336,7 +338,7 @@ module pnc_compensator #(
         .OUT_ROWS(2),
         .WIDTH(FILTER_WIDTH)
     ) u_filter_final_tree (
-        .rows(f2_rows),
+        .rows(filter2_rows),
         .reduced(filter_reduced)
     );
 
@@ -348,33 +350,33 @@ module pnc_compensator #(
         .SPLIT(18),
         .DROP(Z_SHIFT)
     ) u_filter_adder (
-        .a(f3_rows[FILTER_WIDTH-1:0]),
-        .b(f3_rows[2*FILTER_WIDTH-1:FILTER_WIDTH]),
+        .a(filter3_rows[FILTER_WIDTH-1:0]),
+        .b(filter3_rows[2*FILTER_WIDTH-1:FILTER_WIDTH]),
         .sum(filter_shifted)
     );
 
     // Saturate z after the last register; the real part waits one cycle for its imaginary part
-    wire        z_fits = (&f4_sum[Z_BITS-1:15]) | ~(|f4_sum[Z_BITS-1:15]);
-    wire [15:0] z_value = z_fits ? f4_sum[15:0] : {f4_sum[Z_BITS-1], {15{~f4_sum[Z_BITS-1]}}};
+    wire        z_fits = (&filter4_sum[Z_BITS-1:15]) | ~(|filter4_sum[Z_BITS-1:15]);
+    wire [15:0] z_value = z_fits ? filter4_sum[15:0] : {filter4_sum[Z_BITS-1], {15{~filter4_sum[Z_BITS-1]}}};
 
     always @(posedge compensator_clock) begin
         if (!rst_n) begin
-            f2_rows <= {(FILTER_MIDDLE_ROWS * FILTER_WIDTH){1'b0}};
-            f3_rows <= {(2 * FILTER_WIDTH){1'b0}};
-            f4_sum <= {Z_BITS{1'b0}};
+            filter2_rows <= {(FILTER_MIDDLE_ROWS * FILTER_WIDTH){1'b0}};
+            filter3_rows <= {(2 * FILTER_WIDTH){1'b0}};
+            filter4_sum <= {Z_BITS{1'b0}};
             z_real <= 16'd0;
-            delay_flags <= {(DELAY * 4){1'b0}};
+            latency_flags <= {(FILTER_LATENCY * 4){1'b0}};
         end else begin
-            f2_rows <= filter_middle;
-            f3_rows <= filter_reduced;
-            f4_sum <= filter_shifted;
+            filter2_rows <= filter_middle;
+            filter3_rows <= filter_reduced;
+            filter4_sum <= filter_shifted;
             z_real <= z_value;
-            delay_flags <= {delay_flags[(DELAY-1)*4-1:0], i3_flags};
+            latency_flags <= {latency_flags[(FILTER_LATENCY-1)*4-1:0], image3_flags};
         end
     end
 
     // Send z when its imaginary part leaves the last stage
-    wire [3:0] output_flags = delay_flags[(DELAY-1)*4 +: 4];
+    wire [3:0] output_flags = latency_flags[(FILTER_LATENCY-1)*4 +: 4];
 
     assign eq_valid = output_flags[0] & output_flags[1] & output_flags[2];
     assign eq_data = {z_real, z_value};

@@ -38,7 +38,7 @@ function checks and the early (pre-route) sign-off run. Every open item is in
 | setup and hold at SS and FF, routed | met | not measured | open |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn`, r03 |
 
-All figures are from commit `%COMMIT%` or its parent with the same RTL; the
+All figures are from commit `7a96328` or its parent with the same RTL; the
 run records in `runs/` name what produced each one. Figures of the bench are from RTL simulation; netlist simulation has not run.
 Power and IR figures would rest on the typical-only SRAM model and will be
 estimates.
