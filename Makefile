@@ -176,13 +176,14 @@ include model/cases.mk
 # the top's netlist, early sign-off of both levels and the floorplan and scan checks
 .PHONY: ci ci-function ci-flow
 
-ci: ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function:
 	python3 model/test_model.py
 	tests/unit/run.sh
-	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_chain -j $(NUM_CORES)
-	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_top -j $(NUM_CORES)
+	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_chain -j 6
+	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_top -j 6
 
 ci-flow: report-chain abstract-chain synth-top
 	$(MAKE) --no-print-directory check-withdrawn check-floorplan early

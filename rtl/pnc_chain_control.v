@@ -51,7 +51,6 @@ module pnc_chain_control (
     reg  [3:0]  queue_count;
     reg         processing;
 
-
     // One queue entry per reported symbol: written whole, has a half, which half
     wire        head_whole = queue_whole[read_pointer];
     wire        head_has_half = queue_has_half[read_pointer];

@@ -34,7 +34,6 @@ module pnc_packer (
     reg         long_armed;
     reg  [31:0] pair_data;
 
-
     // Classify the bin; a first bin always starts a symbol at bin 0
     wire        first = bin_valid & bin_first;
     wire        take = bin_valid & (bin_first | counting);

@@ -13,10 +13,11 @@ r01    pnc_chain   placement   +155.7  0         n/a       n/a       n/a       7
 r02    pnc_chain   placement   +164.3  0         n/a       n/a       n/a       7,048     48,414 cells, 53.1% utilization
 r02    pnc_top     placement   -75.8   -165.1    n/a       n/a       n/a       3,190     13,666 cells, combiner column sum misses
 m01    pnc_chain   mutants     n/a     n/a       n/a       n/a       n/a       n/a       baseline failed on the RTL as Yosys reads it
+m02    pnc_top     mutants     n/a     n/a       n/a       n/a       n/a       n/a       20 of 30 caught over all modules (85% needed)
 r03    pnc_chain   placement   +131.9  0         n/a       n/a       n/a       7,073     48,616 cells, 53.0% utilization
 r03    pnc_top     placement   +36.1   0         n/a       n/a       n/a       3,209     13,469 cells, gated estimates registered
 p01    pnc_chain   placement   n/a     n/a       n/a       n/a       n/a       n/a       4,410 repair buffers without supply
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
-``p01_unconnected_buffers.rst``.
+``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``.
