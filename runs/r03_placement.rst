@@ -35,3 +35,10 @@ The partition's worst path stays in the solve unit's register file
 At the top, 12 slew violations remain after the second ``repair_design``, on
 the nets between the partitions and the central channel. Not run: timing
 repair after placement, clock trees, hold, routing.
+
+The project's own checks were each seen to fail on a planted fault:
+``scripts/check_withdrawn.sh`` on a folder holding a copy of the withdrawn
+SRAM's Liberty and a netlist naming it ("FAIL 2 of 2 files", exit 1), and
+``scripts/check_floorplan.tcl`` on a copy of the placed partition with one
+SRAM turned to R0 ("FAIL ... u_buf_h0_s0_b0.u_ram (R0)", exit 1). The
+placement checks' planted faults are in runs/p01.
