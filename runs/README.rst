@@ -12,6 +12,7 @@ run    level       stage       WNS ps  TNS ps    hold ps   overflow  DRC       a
 r01    pnc_chain   placement   +155.7  0         n/a       n/a       n/a       7,101     first synthesis of the whole partition
 r02    pnc_chain   placement   +164.3  0         n/a       n/a       n/a       7,048     48,414 cells, 53.1% utilization
 r02    pnc_top     placement   -75.8   -165.1    n/a       n/a       n/a       3,190     13,666 cells, combiner column sum misses
+r04    pnc_chain   placement   +167.0  0         n/a       n/a       n/a       6,997     continuous integration on e949d08, 48,442 cells
 m01    pnc_chain   mutants     n/a     n/a       n/a       n/a       n/a       n/a       baseline failed on the RTL as Yosys reads it
 m02    pnc_top     mutants     n/a     n/a       n/a       n/a       n/a       n/a       20 of 30 caught over all modules (85% needed)
 r03    pnc_chain   placement   +131.9  0         n/a       n/a       n/a       7,073     48,616 cells, 53.0% utilization
@@ -21,3 +22,8 @@ p01    pnc_chain   placement   n/a     n/a       n/a       n/a       n/a       n
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
 ``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``.
+
+The continuous-integration run of commit e949d08 took 22.5 minutes in a clean
+checkout with an empty HOME and ended with exit 0: partition mutants passed,
+the top's mutants stood open on their pending row, and both early runs gave
+SIGNOFF PARTIAL with every run check passing.

@@ -27,9 +27,9 @@ function checks and the early (pre-route) sign-off run. Every open item is in
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, r03 |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r03 |
 | combine round trip | at most 11 cycles | 7 | top bench, r03 |
-| partition setup slack at SS, placed, ideal clocks | no worse than -50 ps | +131.9 ps | r03 |
+| partition setup slack at SS, placed, ideal clocks | no worse than -50 ps | +131.9 ps (r03), +167.0 ps (r04) | r03, r04 |
 | top setup slack at SS, placed, ideal clocks | no worse than -50 ps | +36.1 ps | r03 |
-| partition cells | 24,000 planned | 48,616 (`LEAK_TAPS` = 1) | r03 |
+| partition cells | 24,000 planned | 48,616 (r03), 48,442 (r04), `LEAK_TAPS` = 1 | r03, r04 |
 | top own cells | 12,000 planned | 13,469 | r03 |
 | partition utilization | 54% | 53.0% | r03 |
 | die rectangle | about 1.6 : 1 | 562.5 x 506.3 um, 1.11 : 1 (open) | r03 |
@@ -39,7 +39,9 @@ function checks and the early (pre-route) sign-off run. Every open item is in
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn`, r03 |
 
 All figures are from commit `7a96328` or its parent with the same RTL; the
-run records in `runs/` name what produced each one. Figures of the bench are from RTL simulation; netlist simulation has not run.
+run records in `runs/` name what produced each one. Run r04 is the
+continuous-integration run on commit e949d08, whose compensator source was
+edited after r03; both versions pass the same benches. Figures of the bench are from RTL simulation; netlist simulation has not run.
 Power and IR figures would rest on the typical-only SRAM model and will be
 estimates.
 
