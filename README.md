@@ -19,8 +19,9 @@ placed top is in `runs/pnc_top_place.png`.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size; clock trees, routing and GDS are not built yet, so only the
-function checks and the early (pre-route) sign-off run. Every open item is in
-`signoff/pending`.
+function checks and the early (pre-route) sign-off run. The partition's
+mutant check passes; the top's catches 20 of 30 mutants where 85% is needed
+(runs/m02). Every open item is in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +42,8 @@ function checks and the early (pre-route) sign-off run. Every open item is in
 All figures are from commit `7a96328` or its parent with the same RTL; the
 run records in `runs/` name what produced each one. Run r04 is the
 continuous-integration run on commit e949d08, whose compensator source was
-edited after r03; both versions pass the same benches. Figures of the bench are from RTL simulation; netlist simulation has not run.
+edited after r03; both versions pass the same benches.
+Figures of the bench are from RTL simulation; netlist simulation has not run.
 Power and IR figures would rest on the typical-only SRAM model and will be
 estimates.
 
