@@ -13,7 +13,6 @@
     "rtl/pnc_config.v",
     "rtl/pnc_estimator.v",
     "rtl/pnc_estimator_carry_save_accumulator.v",
-    "rtl/pnc_estimator_compressor.v",
     "rtl/pnc_estimator_dot_product.v",
     "rtl/pnc_estimator_pair_adder.v",
     "rtl/pnc_estimator_split_accumulator.v",

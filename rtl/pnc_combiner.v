@@ -13,7 +13,6 @@ module pnc_combiner (
     reg  [67:0] column_i_q;
     reg  [67:0] column_q_q;
     reg  [3:0]  column_valid_q;
-    reg  [7:0]  valid_q;
     reg  [35:0] pair_i_q;
     reg  [35:0] pair_q_q;
     reg  [1:0]  pair_valid_q;
@@ -110,21 +109,19 @@ module pnc_combiner (
         end
     end
 
-    // Count the valids one cycle after the column sums
-    assign valid_count = {3'd0, valid_q[0]} + {3'd0, valid_q[1]} + {3'd0, valid_q[2]}
-                       + {3'd0, valid_q[3]} + {3'd0, valid_q[4]} + {3'd0, valid_q[5]}
-                       + {3'd0, valid_q[6]} + {3'd0, valid_q[7]};
+    // Count the valids registered with the gated estimates
+    assign valid_count = {3'd0, gated_valid_q[0]} + {3'd0, gated_valid_q[1]} + {3'd0, gated_valid_q[2]}
+                       + {3'd0, gated_valid_q[3]} + {3'd0, gated_valid_q[4]} + {3'd0, gated_valid_q[5]}
+                       + {3'd0, gated_valid_q[6]} + {3'd0, gated_valid_q[7]};
     assign count_low = (valid_count <= 4'd4);
     assign count_high = (valid_count >= 4'd4);
 
     // Flag a chain whose valid differs from the majority of the other seven
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            valid_q <= 8'd0;
             misaligned_combine <= 8'd0;
         end else begin
-            valid_q <= phase_est_valid;
-            misaligned_combine <= (valid_q & {8{count_low}}) | (~valid_q & {8{count_high}});
+            misaligned_combine <= (gated_valid_q & {8{count_low}}) | (~gated_valid_q & {8{count_high}});
         end
     end
 

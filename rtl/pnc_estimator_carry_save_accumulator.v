@@ -21,13 +21,13 @@ module pnc_estimator_carry_save_accumulator #(
     wire [WIDTH-1:0] resolved_carry;
 
     // Merge the new rows into the stored pair
-    pnc_estimator_compressor #(
-        .WIDTH       (WIDTH),
-        .INPUT_ROWS  (INPUT_ROWS + 2),
-        .OUTPUT_ROWS (2)
+    pnc_carry_save_tree #(
+        .ROWS     (INPUT_ROWS + 2),
+        .OUT_ROWS (2),
+        .WIDTH    (WIDTH)
     ) u_compressor (
-        .rows_in  ({rows_in, partial_carry, partial_sum}),
-        .rows_out (merged_rows)
+        .rows    ({rows_in, partial_carry, partial_sum}),
+        .reduced (merged_rows)
     );
 
     // Propagate carries one chunk per cycle while idle

@@ -120,13 +120,13 @@ module pnc_estimator_dot_product #(
     wire [6*WIDTH-1:0] first_rows;
     reg  [6*WIDTH-1:0] first_rows_reg;
 
-    pnc_estimator_compressor #(
-        .WIDTH       (WIDTH),
-        .INPUT_ROWS  (ROW_COUNT),
-        .OUTPUT_ROWS (6)
+    pnc_carry_save_tree #(
+        .ROWS     (ROW_COUNT),
+        .OUT_ROWS (6),
+        .WIDTH    (WIDTH)
     ) u_first_compressor (
-        .rows_in  (partial_rows),
-        .rows_out (first_rows)
+        .rows    (partial_rows),
+        .reduced (first_rows)
     );
 
     always @(posedge core_clk) begin
@@ -139,13 +139,13 @@ module pnc_estimator_dot_product #(
     // Reduce to a sum row and a carry row and register
     wire [2*WIDTH-1:0] second_rows;
 
-    pnc_estimator_compressor #(
-        .WIDTH       (WIDTH),
-        .INPUT_ROWS  (6),
-        .OUTPUT_ROWS (2)
+    pnc_carry_save_tree #(
+        .ROWS     (6),
+        .OUT_ROWS (2),
+        .WIDTH    (WIDTH)
     ) u_second_compressor (
-        .rows_in  (first_rows_reg),
-        .rows_out (second_rows)
+        .rows    (first_rows_reg),
+        .reduced (second_rows)
     );
 
     always @(posedge core_clk) begin

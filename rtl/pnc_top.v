@@ -108,8 +108,23 @@ module pnc_top #(
     wire [15:0]  reg_read_data;
     wire [4:0]   chain_status_data;
 
-    // Scan links between the rows
-    wire [15:0]  scan_link;
+    // Per-partition views of the column buses and the scan chains
+    wire [7:0]   chain_rst_n;
+    wire [7:0]   chain_sym_go;
+    wire [7:0]   chain_sym_skip;
+    wire [7:0]   chain_sym_ref;
+    wire [15:0]  chain_pilot_data;
+    wire [7:0]   chain_pilot_valid;
+    wire [23:0]  chain_cfg_taps;
+    wire [31:0]  chain_cfg_iterations;
+    wire [31:0]  chain_cfg_cluster_len;
+    wire [55:0]  chain_cfg_cluster_count;
+    wire [79:0]  chain_cfg_cluster_spacing;
+    wire [79:0]  chain_cfg_cluster_offset;
+    wire [303:0] chain_phase_common_data;
+    wire [7:0]   chain_phase_common_valid;
+    wire [31:0]  chain_scan_in;
+    wire [31:0]  chain_scan_out;
 
     // Synchronize the core reset
     pnc_reset_sync #(
@@ -248,285 +263,153 @@ module pnc_top #(
         .data_out(edge_fft_frame)
     );
 
+    // Give partitions k and k + 4 the buses of column k
+    assign chain_rst_n = {2{partition_rst_n}};
+    assign chain_sym_go = {2{column_sym_go}};
+    assign chain_sym_skip = {2{column_sym_skip}};
+    assign chain_sym_ref = {2{column_sym_ref}};
+    assign chain_pilot_data = {2{column_pilot_data}};
+    assign chain_pilot_valid = {2{column_pilot_valid}};
+    assign chain_cfg_taps = {2{column_cfg_taps}};
+    assign chain_cfg_iterations = {2{column_cfg_iterations}};
+    assign chain_cfg_cluster_len = {2{column_cfg_cluster_len}};
+    assign chain_cfg_cluster_count = {2{column_cfg_cluster_count}};
+    assign chain_cfg_cluster_spacing = {2{column_cfg_cluster_spacing}};
+    assign chain_cfg_cluster_offset = {2{column_cfg_cluster_offset}};
+    assign chain_phase_common_data = {2{column_phase_common_data}};
+    assign chain_phase_common_valid = {2{column_phase_common_valid}};
+
+    // Thread scan chains 4k to 4k + 3 through partition k, then partition k + 4
+    assign chain_scan_in = {chain_scan_out[15:0], scan_in[15:0]};
+    assign scan_out[15:0] = chain_scan_out[31:16];
+
     // Partitions
     pnc_chain u_chain0 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[0]),
-        .fft_data(chain_fft_data[31:0]),
-        .fft_valid(chain_fft_valid[0]),
-        .fft_first(chain_fft_first[0]),
-        .eq_data(chain_eq_data[31:0]),
-        .eq_valid(chain_eq_valid[0]),
-        .sym_go(column_sym_go[0]),
-        .sym_skip(column_sym_skip[0]),
-        .sym_ref(column_sym_ref[0]),
-        .pilot_data(column_pilot_data[1:0]),
-        .pilot_valid(column_pilot_valid[0]),
-        .fill_end(chain_fill_end[0]),
-        .fill_ok(chain_fill_ok[0]),
-        .proc_done(chain_proc_done[0]),
-        .phase_est_data(chain_phase_est_data[31:0]),
-        .phase_est_valid(chain_phase_est_valid[0]),
-        .phase_common_data(column_phase_common_data[37:0]),
-        .phase_common_valid(column_phase_common_valid[0]),
-        .cfg_taps(column_cfg_taps[2:0]),
-        .cfg_iterations(column_cfg_iterations[3:0]),
-        .cfg_cluster_len(column_cfg_cluster_len[3:0]),
-        .cfg_cluster_count(column_cfg_cluster_count[6:0]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[9:0]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[9:0]),
-        .status_overrun(chain_status_overrun[0]),
-        .status_short(chain_status_short[0]),
-        .status_long(chain_status_long[0]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_in[3:0]),
-        .scan_out(scan_link[3:0])
+        .core_clk(core_clk), .rst_n(chain_rst_n[0]),
+        .fft_data(chain_fft_data[32*0 +: 32]), .fft_valid(chain_fft_valid[0]), .fft_first(chain_fft_first[0]),
+        .eq_data(chain_eq_data[32*0 +: 32]), .eq_valid(chain_eq_valid[0]),
+        .sym_go(chain_sym_go[0]), .sym_skip(chain_sym_skip[0]), .sym_ref(chain_sym_ref[0]),
+        .pilot_data(chain_pilot_data[2*0 +: 2]), .pilot_valid(chain_pilot_valid[0]),
+        .fill_end(chain_fill_end[0]), .fill_ok(chain_fill_ok[0]), .proc_done(chain_proc_done[0]),
+        .phase_est_data(chain_phase_est_data[32*0 +: 32]), .phase_est_valid(chain_phase_est_valid[0]),
+        .phase_common_data(chain_phase_common_data[38*0 +: 38]), .phase_common_valid(chain_phase_common_valid[0]),
+        .cfg_taps(chain_cfg_taps[3*0 +: 3]), .cfg_iterations(chain_cfg_iterations[4*0 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*0 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*0 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*0 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*0 +: 10]),
+        .status_overrun(chain_status_overrun[0]), .status_short(chain_status_short[0]), .status_long(chain_status_long[0]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*0 +: 4]), .scan_out(chain_scan_out[4*0 +: 4])
     );
 
     pnc_chain u_chain1 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[1]),
-        .fft_data(chain_fft_data[63:32]),
-        .fft_valid(chain_fft_valid[1]),
-        .fft_first(chain_fft_first[1]),
-        .eq_data(chain_eq_data[63:32]),
-        .eq_valid(chain_eq_valid[1]),
-        .sym_go(column_sym_go[1]),
-        .sym_skip(column_sym_skip[1]),
-        .sym_ref(column_sym_ref[1]),
-        .pilot_data(column_pilot_data[3:2]),
-        .pilot_valid(column_pilot_valid[1]),
-        .fill_end(chain_fill_end[1]),
-        .fill_ok(chain_fill_ok[1]),
-        .proc_done(chain_proc_done[1]),
-        .phase_est_data(chain_phase_est_data[63:32]),
-        .phase_est_valid(chain_phase_est_valid[1]),
-        .phase_common_data(column_phase_common_data[75:38]),
-        .phase_common_valid(column_phase_common_valid[1]),
-        .cfg_taps(column_cfg_taps[5:3]),
-        .cfg_iterations(column_cfg_iterations[7:4]),
-        .cfg_cluster_len(column_cfg_cluster_len[7:4]),
-        .cfg_cluster_count(column_cfg_cluster_count[13:7]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[19:10]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[19:10]),
-        .status_overrun(chain_status_overrun[1]),
-        .status_short(chain_status_short[1]),
-        .status_long(chain_status_long[1]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_in[7:4]),
-        .scan_out(scan_link[7:4])
+        .core_clk(core_clk), .rst_n(chain_rst_n[1]),
+        .fft_data(chain_fft_data[32*1 +: 32]), .fft_valid(chain_fft_valid[1]), .fft_first(chain_fft_first[1]),
+        .eq_data(chain_eq_data[32*1 +: 32]), .eq_valid(chain_eq_valid[1]),
+        .sym_go(chain_sym_go[1]), .sym_skip(chain_sym_skip[1]), .sym_ref(chain_sym_ref[1]),
+        .pilot_data(chain_pilot_data[2*1 +: 2]), .pilot_valid(chain_pilot_valid[1]),
+        .fill_end(chain_fill_end[1]), .fill_ok(chain_fill_ok[1]), .proc_done(chain_proc_done[1]),
+        .phase_est_data(chain_phase_est_data[32*1 +: 32]), .phase_est_valid(chain_phase_est_valid[1]),
+        .phase_common_data(chain_phase_common_data[38*1 +: 38]), .phase_common_valid(chain_phase_common_valid[1]),
+        .cfg_taps(chain_cfg_taps[3*1 +: 3]), .cfg_iterations(chain_cfg_iterations[4*1 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*1 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*1 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*1 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*1 +: 10]),
+        .status_overrun(chain_status_overrun[1]), .status_short(chain_status_short[1]), .status_long(chain_status_long[1]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*1 +: 4]), .scan_out(chain_scan_out[4*1 +: 4])
     );
 
     pnc_chain u_chain2 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[2]),
-        .fft_data(chain_fft_data[95:64]),
-        .fft_valid(chain_fft_valid[2]),
-        .fft_first(chain_fft_first[2]),
-        .eq_data(chain_eq_data[95:64]),
-        .eq_valid(chain_eq_valid[2]),
-        .sym_go(column_sym_go[2]),
-        .sym_skip(column_sym_skip[2]),
-        .sym_ref(column_sym_ref[2]),
-        .pilot_data(column_pilot_data[5:4]),
-        .pilot_valid(column_pilot_valid[2]),
-        .fill_end(chain_fill_end[2]),
-        .fill_ok(chain_fill_ok[2]),
-        .proc_done(chain_proc_done[2]),
-        .phase_est_data(chain_phase_est_data[95:64]),
-        .phase_est_valid(chain_phase_est_valid[2]),
-        .phase_common_data(column_phase_common_data[113:76]),
-        .phase_common_valid(column_phase_common_valid[2]),
-        .cfg_taps(column_cfg_taps[8:6]),
-        .cfg_iterations(column_cfg_iterations[11:8]),
-        .cfg_cluster_len(column_cfg_cluster_len[11:8]),
-        .cfg_cluster_count(column_cfg_cluster_count[20:14]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[29:20]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[29:20]),
-        .status_overrun(chain_status_overrun[2]),
-        .status_short(chain_status_short[2]),
-        .status_long(chain_status_long[2]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_in[11:8]),
-        .scan_out(scan_link[11:8])
+        .core_clk(core_clk), .rst_n(chain_rst_n[2]),
+        .fft_data(chain_fft_data[32*2 +: 32]), .fft_valid(chain_fft_valid[2]), .fft_first(chain_fft_first[2]),
+        .eq_data(chain_eq_data[32*2 +: 32]), .eq_valid(chain_eq_valid[2]),
+        .sym_go(chain_sym_go[2]), .sym_skip(chain_sym_skip[2]), .sym_ref(chain_sym_ref[2]),
+        .pilot_data(chain_pilot_data[2*2 +: 2]), .pilot_valid(chain_pilot_valid[2]),
+        .fill_end(chain_fill_end[2]), .fill_ok(chain_fill_ok[2]), .proc_done(chain_proc_done[2]),
+        .phase_est_data(chain_phase_est_data[32*2 +: 32]), .phase_est_valid(chain_phase_est_valid[2]),
+        .phase_common_data(chain_phase_common_data[38*2 +: 38]), .phase_common_valid(chain_phase_common_valid[2]),
+        .cfg_taps(chain_cfg_taps[3*2 +: 3]), .cfg_iterations(chain_cfg_iterations[4*2 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*2 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*2 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*2 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*2 +: 10]),
+        .status_overrun(chain_status_overrun[2]), .status_short(chain_status_short[2]), .status_long(chain_status_long[2]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*2 +: 4]), .scan_out(chain_scan_out[4*2 +: 4])
     );
 
     pnc_chain u_chain3 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[3]),
-        .fft_data(chain_fft_data[127:96]),
-        .fft_valid(chain_fft_valid[3]),
-        .fft_first(chain_fft_first[3]),
-        .eq_data(chain_eq_data[127:96]),
-        .eq_valid(chain_eq_valid[3]),
-        .sym_go(column_sym_go[3]),
-        .sym_skip(column_sym_skip[3]),
-        .sym_ref(column_sym_ref[3]),
-        .pilot_data(column_pilot_data[7:6]),
-        .pilot_valid(column_pilot_valid[3]),
-        .fill_end(chain_fill_end[3]),
-        .fill_ok(chain_fill_ok[3]),
-        .proc_done(chain_proc_done[3]),
-        .phase_est_data(chain_phase_est_data[127:96]),
-        .phase_est_valid(chain_phase_est_valid[3]),
-        .phase_common_data(column_phase_common_data[151:114]),
-        .phase_common_valid(column_phase_common_valid[3]),
-        .cfg_taps(column_cfg_taps[11:9]),
-        .cfg_iterations(column_cfg_iterations[15:12]),
-        .cfg_cluster_len(column_cfg_cluster_len[15:12]),
-        .cfg_cluster_count(column_cfg_cluster_count[27:21]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[39:30]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[39:30]),
-        .status_overrun(chain_status_overrun[3]),
-        .status_short(chain_status_short[3]),
-        .status_long(chain_status_long[3]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_in[15:12]),
-        .scan_out(scan_link[15:12])
+        .core_clk(core_clk), .rst_n(chain_rst_n[3]),
+        .fft_data(chain_fft_data[32*3 +: 32]), .fft_valid(chain_fft_valid[3]), .fft_first(chain_fft_first[3]),
+        .eq_data(chain_eq_data[32*3 +: 32]), .eq_valid(chain_eq_valid[3]),
+        .sym_go(chain_sym_go[3]), .sym_skip(chain_sym_skip[3]), .sym_ref(chain_sym_ref[3]),
+        .pilot_data(chain_pilot_data[2*3 +: 2]), .pilot_valid(chain_pilot_valid[3]),
+        .fill_end(chain_fill_end[3]), .fill_ok(chain_fill_ok[3]), .proc_done(chain_proc_done[3]),
+        .phase_est_data(chain_phase_est_data[32*3 +: 32]), .phase_est_valid(chain_phase_est_valid[3]),
+        .phase_common_data(chain_phase_common_data[38*3 +: 38]), .phase_common_valid(chain_phase_common_valid[3]),
+        .cfg_taps(chain_cfg_taps[3*3 +: 3]), .cfg_iterations(chain_cfg_iterations[4*3 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*3 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*3 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*3 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*3 +: 10]),
+        .status_overrun(chain_status_overrun[3]), .status_short(chain_status_short[3]), .status_long(chain_status_long[3]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*3 +: 4]), .scan_out(chain_scan_out[4*3 +: 4])
     );
 
     pnc_chain u_chain4 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[0]),
-        .fft_data(chain_fft_data[159:128]),
-        .fft_valid(chain_fft_valid[4]),
-        .fft_first(chain_fft_first[4]),
-        .eq_data(chain_eq_data[159:128]),
-        .eq_valid(chain_eq_valid[4]),
-        .sym_go(column_sym_go[0]),
-        .sym_skip(column_sym_skip[0]),
-        .sym_ref(column_sym_ref[0]),
-        .pilot_data(column_pilot_data[1:0]),
-        .pilot_valid(column_pilot_valid[0]),
-        .fill_end(chain_fill_end[4]),
-        .fill_ok(chain_fill_ok[4]),
-        .proc_done(chain_proc_done[4]),
-        .phase_est_data(chain_phase_est_data[159:128]),
-        .phase_est_valid(chain_phase_est_valid[4]),
-        .phase_common_data(column_phase_common_data[37:0]),
-        .phase_common_valid(column_phase_common_valid[0]),
-        .cfg_taps(column_cfg_taps[2:0]),
-        .cfg_iterations(column_cfg_iterations[3:0]),
-        .cfg_cluster_len(column_cfg_cluster_len[3:0]),
-        .cfg_cluster_count(column_cfg_cluster_count[6:0]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[9:0]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[9:0]),
-        .status_overrun(chain_status_overrun[4]),
-        .status_short(chain_status_short[4]),
-        .status_long(chain_status_long[4]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_link[3:0]),
-        .scan_out(scan_out[3:0])
+        .core_clk(core_clk), .rst_n(chain_rst_n[4]),
+        .fft_data(chain_fft_data[32*4 +: 32]), .fft_valid(chain_fft_valid[4]), .fft_first(chain_fft_first[4]),
+        .eq_data(chain_eq_data[32*4 +: 32]), .eq_valid(chain_eq_valid[4]),
+        .sym_go(chain_sym_go[4]), .sym_skip(chain_sym_skip[4]), .sym_ref(chain_sym_ref[4]),
+        .pilot_data(chain_pilot_data[2*4 +: 2]), .pilot_valid(chain_pilot_valid[4]),
+        .fill_end(chain_fill_end[4]), .fill_ok(chain_fill_ok[4]), .proc_done(chain_proc_done[4]),
+        .phase_est_data(chain_phase_est_data[32*4 +: 32]), .phase_est_valid(chain_phase_est_valid[4]),
+        .phase_common_data(chain_phase_common_data[38*4 +: 38]), .phase_common_valid(chain_phase_common_valid[4]),
+        .cfg_taps(chain_cfg_taps[3*4 +: 3]), .cfg_iterations(chain_cfg_iterations[4*4 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*4 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*4 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*4 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*4 +: 10]),
+        .status_overrun(chain_status_overrun[4]), .status_short(chain_status_short[4]), .status_long(chain_status_long[4]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*4 +: 4]), .scan_out(chain_scan_out[4*4 +: 4])
     );
 
     pnc_chain u_chain5 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[1]),
-        .fft_data(chain_fft_data[191:160]),
-        .fft_valid(chain_fft_valid[5]),
-        .fft_first(chain_fft_first[5]),
-        .eq_data(chain_eq_data[191:160]),
-        .eq_valid(chain_eq_valid[5]),
-        .sym_go(column_sym_go[1]),
-        .sym_skip(column_sym_skip[1]),
-        .sym_ref(column_sym_ref[1]),
-        .pilot_data(column_pilot_data[3:2]),
-        .pilot_valid(column_pilot_valid[1]),
-        .fill_end(chain_fill_end[5]),
-        .fill_ok(chain_fill_ok[5]),
-        .proc_done(chain_proc_done[5]),
-        .phase_est_data(chain_phase_est_data[191:160]),
-        .phase_est_valid(chain_phase_est_valid[5]),
-        .phase_common_data(column_phase_common_data[75:38]),
-        .phase_common_valid(column_phase_common_valid[1]),
-        .cfg_taps(column_cfg_taps[5:3]),
-        .cfg_iterations(column_cfg_iterations[7:4]),
-        .cfg_cluster_len(column_cfg_cluster_len[7:4]),
-        .cfg_cluster_count(column_cfg_cluster_count[13:7]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[19:10]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[19:10]),
-        .status_overrun(chain_status_overrun[5]),
-        .status_short(chain_status_short[5]),
-        .status_long(chain_status_long[5]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_link[7:4]),
-        .scan_out(scan_out[7:4])
+        .core_clk(core_clk), .rst_n(chain_rst_n[5]),
+        .fft_data(chain_fft_data[32*5 +: 32]), .fft_valid(chain_fft_valid[5]), .fft_first(chain_fft_first[5]),
+        .eq_data(chain_eq_data[32*5 +: 32]), .eq_valid(chain_eq_valid[5]),
+        .sym_go(chain_sym_go[5]), .sym_skip(chain_sym_skip[5]), .sym_ref(chain_sym_ref[5]),
+        .pilot_data(chain_pilot_data[2*5 +: 2]), .pilot_valid(chain_pilot_valid[5]),
+        .fill_end(chain_fill_end[5]), .fill_ok(chain_fill_ok[5]), .proc_done(chain_proc_done[5]),
+        .phase_est_data(chain_phase_est_data[32*5 +: 32]), .phase_est_valid(chain_phase_est_valid[5]),
+        .phase_common_data(chain_phase_common_data[38*5 +: 38]), .phase_common_valid(chain_phase_common_valid[5]),
+        .cfg_taps(chain_cfg_taps[3*5 +: 3]), .cfg_iterations(chain_cfg_iterations[4*5 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*5 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*5 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*5 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*5 +: 10]),
+        .status_overrun(chain_status_overrun[5]), .status_short(chain_status_short[5]), .status_long(chain_status_long[5]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*5 +: 4]), .scan_out(chain_scan_out[4*5 +: 4])
     );
 
     pnc_chain u_chain6 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[2]),
-        .fft_data(chain_fft_data[223:192]),
-        .fft_valid(chain_fft_valid[6]),
-        .fft_first(chain_fft_first[6]),
-        .eq_data(chain_eq_data[223:192]),
-        .eq_valid(chain_eq_valid[6]),
-        .sym_go(column_sym_go[2]),
-        .sym_skip(column_sym_skip[2]),
-        .sym_ref(column_sym_ref[2]),
-        .pilot_data(column_pilot_data[5:4]),
-        .pilot_valid(column_pilot_valid[2]),
-        .fill_end(chain_fill_end[6]),
-        .fill_ok(chain_fill_ok[6]),
-        .proc_done(chain_proc_done[6]),
-        .phase_est_data(chain_phase_est_data[223:192]),
-        .phase_est_valid(chain_phase_est_valid[6]),
-        .phase_common_data(column_phase_common_data[113:76]),
-        .phase_common_valid(column_phase_common_valid[2]),
-        .cfg_taps(column_cfg_taps[8:6]),
-        .cfg_iterations(column_cfg_iterations[11:8]),
-        .cfg_cluster_len(column_cfg_cluster_len[11:8]),
-        .cfg_cluster_count(column_cfg_cluster_count[20:14]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[29:20]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[29:20]),
-        .status_overrun(chain_status_overrun[6]),
-        .status_short(chain_status_short[6]),
-        .status_long(chain_status_long[6]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_link[11:8]),
-        .scan_out(scan_out[11:8])
+        .core_clk(core_clk), .rst_n(chain_rst_n[6]),
+        .fft_data(chain_fft_data[32*6 +: 32]), .fft_valid(chain_fft_valid[6]), .fft_first(chain_fft_first[6]),
+        .eq_data(chain_eq_data[32*6 +: 32]), .eq_valid(chain_eq_valid[6]),
+        .sym_go(chain_sym_go[6]), .sym_skip(chain_sym_skip[6]), .sym_ref(chain_sym_ref[6]),
+        .pilot_data(chain_pilot_data[2*6 +: 2]), .pilot_valid(chain_pilot_valid[6]),
+        .fill_end(chain_fill_end[6]), .fill_ok(chain_fill_ok[6]), .proc_done(chain_proc_done[6]),
+        .phase_est_data(chain_phase_est_data[32*6 +: 32]), .phase_est_valid(chain_phase_est_valid[6]),
+        .phase_common_data(chain_phase_common_data[38*6 +: 38]), .phase_common_valid(chain_phase_common_valid[6]),
+        .cfg_taps(chain_cfg_taps[3*6 +: 3]), .cfg_iterations(chain_cfg_iterations[4*6 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*6 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*6 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*6 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*6 +: 10]),
+        .status_overrun(chain_status_overrun[6]), .status_short(chain_status_short[6]), .status_long(chain_status_long[6]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*6 +: 4]), .scan_out(chain_scan_out[4*6 +: 4])
     );
 
     pnc_chain u_chain7 (
-        .core_clk(core_clk),
-        .rst_n(partition_rst_n[3]),
-        .fft_data(chain_fft_data[255:224]),
-        .fft_valid(chain_fft_valid[7]),
-        .fft_first(chain_fft_first[7]),
-        .eq_data(chain_eq_data[255:224]),
-        .eq_valid(chain_eq_valid[7]),
-        .sym_go(column_sym_go[3]),
-        .sym_skip(column_sym_skip[3]),
-        .sym_ref(column_sym_ref[3]),
-        .pilot_data(column_pilot_data[7:6]),
-        .pilot_valid(column_pilot_valid[3]),
-        .fill_end(chain_fill_end[7]),
-        .fill_ok(chain_fill_ok[7]),
-        .proc_done(chain_proc_done[7]),
-        .phase_est_data(chain_phase_est_data[255:224]),
-        .phase_est_valid(chain_phase_est_valid[7]),
-        .phase_common_data(column_phase_common_data[151:114]),
-        .phase_common_valid(column_phase_common_valid[3]),
-        .cfg_taps(column_cfg_taps[11:9]),
-        .cfg_iterations(column_cfg_iterations[15:12]),
-        .cfg_cluster_len(column_cfg_cluster_len[15:12]),
-        .cfg_cluster_count(column_cfg_cluster_count[27:21]),
-        .cfg_cluster_spacing(column_cfg_cluster_spacing[39:30]),
-        .cfg_cluster_offset(column_cfg_cluster_offset[39:30]),
-        .status_overrun(chain_status_overrun[7]),
-        .status_short(chain_status_short[7]),
-        .status_long(chain_status_long[7]),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_link[15:12]),
-        .scan_out(scan_out[15:12])
+        .core_clk(core_clk), .rst_n(chain_rst_n[7]),
+        .fft_data(chain_fft_data[32*7 +: 32]), .fft_valid(chain_fft_valid[7]), .fft_first(chain_fft_first[7]),
+        .eq_data(chain_eq_data[32*7 +: 32]), .eq_valid(chain_eq_valid[7]),
+        .sym_go(chain_sym_go[7]), .sym_skip(chain_sym_skip[7]), .sym_ref(chain_sym_ref[7]),
+        .pilot_data(chain_pilot_data[2*7 +: 2]), .pilot_valid(chain_pilot_valid[7]),
+        .fill_end(chain_fill_end[7]), .fill_ok(chain_fill_ok[7]), .proc_done(chain_proc_done[7]),
+        .phase_est_data(chain_phase_est_data[32*7 +: 32]), .phase_est_valid(chain_phase_est_valid[7]),
+        .phase_common_data(chain_phase_common_data[38*7 +: 38]), .phase_common_valid(chain_phase_common_valid[7]),
+        .cfg_taps(chain_cfg_taps[3*7 +: 3]), .cfg_iterations(chain_cfg_iterations[4*7 +: 4]),
+        .cfg_cluster_len(chain_cfg_cluster_len[4*7 +: 4]), .cfg_cluster_count(chain_cfg_cluster_count[7*7 +: 7]),
+        .cfg_cluster_spacing(chain_cfg_cluster_spacing[10*7 +: 10]), .cfg_cluster_offset(chain_cfg_cluster_offset[10*7 +: 10]),
+        .status_overrun(chain_status_overrun[7]), .status_short(chain_status_short[7]), .status_long(chain_status_long[7]),
+        .scan_en(scan_en), .test_mode(test_mode), .scan_in(chain_scan_in[4*7 +: 4]), .scan_out(chain_scan_out[4*7 +: 4])
     );
 
     // Sequencer, pilot generator and combiner
