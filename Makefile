@@ -27,14 +27,14 @@ CHAIN := $(BUILD)/pnc_chain
 TOP := $(BUILD)/pnc_top
 COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
 
-.PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain abstract-chain \
-        synth-top floorplan-top place-top report-top check check-withdrawn check-floorplan \
+.PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain \
+        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check check-withdrawn check-floorplan \
         early signoff clean-chain clean-top FORCE
 
 help:
 	@echo "targets: platform designs"
-	@echo "         synth-chain floorplan-chain place-chain report-chain abstract-chain"
-	@echo "         synth-top floorplan-top place-top report-top"
+	@echo "         synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain"
+	@echo "         synth-top floorplan-top place-top report-top cts-top route-top final-top"
 	@echo "         check check-withdrawn check-floorplan early signoff clean-chain clean-top"
 
 # Technology set-up
@@ -79,6 +79,9 @@ synth-chain: $(CHAIN)/1_synth.v
 floorplan-chain: $(CHAIN)/2_floorplan.odb
 place-chain: $(CHAIN)/3_place.odb
 report-chain: $(CHAIN)/3_place_timing.rpt
+cts-chain: $(CHAIN)/4_cts.odb
+route-chain: $(CHAIN)/5_route.odb
+final-chain: $(CHAIN)/6_final.odb
 abstract-chain: $(CHAIN)/pnc_chain.lef
 
 $(CHAIN)/1_synth.sum: $(BUILD)/platform/asap7.ready FORCE
@@ -89,13 +92,13 @@ $(CHAIN)/1_synth.v: $(CHAIN)/1_synth.sum
 	$(call orfs_synth,pnc_chain,$(CHAIN_RTL))
 
 $(CHAIN)/2_floorplan.sum: $(CHAIN)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/pnc_chain/floorplan.tcl flow/pnc_chain/pdn.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+	@$(STAMP) $@ $< flow/pnc_chain/floorplan.tcl flow/pnc_chain/pdn.tcl flow/pnc_chain/settings.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
 
 $(CHAIN)/2_floorplan.odb: $(CHAIN)/2_floorplan.sum
 	$(call openroad_stage,pnc_chain,flow/pnc_chain/floorplan.tcl,2_floorplan)
 
 $(CHAIN)/3_place.sum: $(CHAIN)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl flow/pnc_chain/settings.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
 
 $(CHAIN)/3_place.odb: $(CHAIN)/3_place.sum
 	$(call openroad_stage,pnc_chain,flow/scripts/place.tcl,3_place)
@@ -103,19 +106,47 @@ $(CHAIN)/3_place.odb: $(CHAIN)/3_place.sum
 $(CHAIN)/3_place_timing.rpt: $(CHAIN)/3_place.odb flow/scripts/report.tcl
 	$(call openroad_stage,pnc_chain,flow/scripts/report.tcl,3_place_timing)
 
-$(CHAIN)/abstract.sum: $(CHAIN)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/abstract.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+$(CHAIN)/4_cts.sum: $(CHAIN)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/pnc_chain/settings.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+
+$(CHAIN)/4_cts.odb: $(CHAIN)/4_cts.sum
+	$(call openroad_stage,pnc_chain,flow/scripts/cts.tcl,4_cts)
+
+$(CHAIN)/5_route.sum: $(CHAIN)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/route.tcl flow/pnc_chain/settings.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
+
+$(CHAIN)/5_route.odb: $(CHAIN)/5_route.sum
+	$(call openroad_stage,pnc_chain,flow/scripts/route.tcl,5_route)
+
+$(CHAIN)/6_final.sum: $(CHAIN)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL)
+
+$(CHAIN)/6_final.odb: $(CHAIN)/6_final.sum
+	$(call openroad_stage,pnc_chain,flow/scripts/final.tcl,6_final)
+	MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" flow/scripts/gds.sh pnc_chain $(CHAIN) $(PLATFORM_DIR) \
+	  2>&1 | tee $(CHAIN)/logs/6_gds.log
+
+# Views from the routed partition; continuous integration takes them from placement
+ABSTRACT_STAGE ?= 6_final
+
+$(CHAIN)/6_final.gds: $(CHAIN)/6_final.odb ;
+
+$(CHAIN)/abstract.sum: $(CHAIN)/$(ABSTRACT_STAGE).odb FORCE
+	@$(STAMP) $@ $< flow/scripts/abstract.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc "$(ABSTRACT_STAGE)"
 
 $(CHAIN)/pnc_chain.lef: $(CHAIN)/abstract.sum
-	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_SS,CORNER=SS)
-	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_TT,CORNER=TT)
-	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_FF,CORNER=FF)
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 # Top level
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 report-top: $(TOP)/3_place_timing.rpt
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb
 
 $(TOP)/1_synth.sum: $(BUILD)/platform/asap7.ready $(CHAIN)/pnc_chain.lef FORCE
 	@$(STAMP) $@ $(TOP_RTL) flow/pnc_top/config.mk flow/scripts/synth.tcl flow/scripts/gate_sync_reset.v \
@@ -126,20 +157,46 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	$(call orfs_synth,pnc_top,$(TOP_RTL),CHAIN_VIEWS=$(CURDIR)/$(CHAIN))
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/pnc_top/floorplan.tcl flow/pnc_top/pdn.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	@$(STAMP) $@ $< flow/pnc_top/floorplan.tcl flow/pnc_top/pdn.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
 	  $(CHAIN)/pnc_chain.lef $(CHAIN)/pnc_chain_SS.lib
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call openroad_stage,pnc_top,flow/pnc_top/floorplan.tcl,2_floorplan)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
 
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call openroad_stage,pnc_top,flow/scripts/place.tcl,3_place)
 
 $(TOP)/3_place_timing.rpt: $(TOP)/3_place.odb flow/scripts/report.tcl
 	$(call openroad_stage,pnc_top,flow/scripts/report.tcl,3_place_timing)
+
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sum
+	$(call openroad_stage,pnc_top,flow/scripts/cts.tcl,4_cts)
+
+$(TOP)/5_route.sum: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/route.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+
+$(TOP)/5_route.odb: $(TOP)/5_route.sum
+	$(call openroad_stage,pnc_top,flow/scripts/route.tcl,5_route)
+
+$(TOP)/6_final.sum: $(TOP)/5_route.odb $(CHAIN)/6_final.gds FORCE
+	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL) \
+	  $(CHAIN)/6_final.gds
+
+$(TOP)/6_final.odb: $(TOP)/6_final.sum
+	$(call openroad_stage,pnc_top,flow/scripts/final.tcl,6_final)
+	MACRO_LEFS="$(CURDIR)/$(CHAIN)/pnc_chain.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	  MACRO_GDS="$(CURDIR)/$(CHAIN)/6_final.gds" flow/scripts/gds.sh pnc_top $(TOP) $(PLATFORM_DIR) \
+	  2>&1 | tee $(TOP)/logs/6_gds.log
+
+# Bump feed points of the top's mesh, for the static drop (committed)
+bumps: $(TOP)/2_floorplan.odb
+	$(OPENROAD) -exit -no_init scripts/bump_sources.tcl
 
 # Checks
 check: check-withdrawn check-floorplan
@@ -185,5 +242,6 @@ ci-function:
 	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_chain -j 6
 	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_top -j 6
 
-ci-flow: report-chain abstract-chain synth-top
+ci-flow: report-chain
+	$(MAKE) --no-print-directory synth-top ABSTRACT_STAGE=3_place
 	$(MAKE) --no-print-directory check-withdrawn check-floorplan early

@@ -498,16 +498,26 @@ The partition is sized from its synthesized area. Standard cells, grown by
 3% for placement buffers, and the eight SRAMs are divided by the target
 utilization of 54%:
 
-    (7,073 x 1.03 + 8 x 16.72 x 42) / 0.54 = 23,894 um2
+    (6,954 x 1.03 + 8 x 16.72 x 42) / 0.54 = 23,668 um2
 
-The core is as wide as the SRAM block needs: four 16.72 um columns, the 12 um
-channel inside each half and 12 um between the halves, which
-gives a core of 102.9 um. The height follows from the area, 232.5 um, and the
-die with 1.35 um margins is 105.6 x 235.2 um. The SRAMs stand at the north
+The width is then chosen so that the top comes out near 1.6 : 1. The top is
+five 12 um channels, four partitions and the 80 um keep-out column wide, and
+three channels and two partitions high, so a partition of area A and width W
+gives
+
+    5 x 12 + 4 W + 80 = 1.6 (3 x 12 + 2 A / W)
+
+whose positive root is W = 128 um. The floorplan stage solves this from the
+synthesized area, snaps the core to the site and row grid, and never makes
+it narrower than the SRAM block (four 16.72 um columns, the 12 um channel
+inside each half and 12 um between the halves, 103 um). For the RTL of the
+first routed run the core is 125.0 x 189.5 um and the die, with 1.35 um
+margins, 127.7 x 192.2 um. The SRAMs stand at the north
 edge as four columns of two (bank 0 above bank 1), one column per sideband and
 half; the two columns of a half face each other across their 12 um channel,
 the left one mirrored (MY), so all address and data pins face the channel.
-The logic fills the 148 um below them. The south edge, which faces the top's
+The halves stand at the west and east edges, and the 34 um between them and
+the 104 um below them hold the logic. The south edge, which faces the top's
 central channel, carries the clock, reset, sequencing, combine, configuration
 and scan pins; the FFT pins are on the west edge and the equalizer pins on the
 east edge, below the SRAM block. ``build/pnc_chain/pin_order.tsv`` gives the
@@ -517,12 +527,10 @@ The top places the eight partitions in two rows of four with 12 um channels
 between them and at the edges, the top row R0 and the bottom row MX, so that
 both rows turn their south edges to the central channel. The 80 x 80 um
 keep-out in the northeast corner adds an 80 um column east of the rows. With
-partitions of 105.6 x 235.2 um this gives a die of
+partitions of 127.7 x 192.2 um this gives a die of
 
-    5 x 12 + 4 x 105.6 + 80 = 562.5 um wide and 3 x 12 + 2 x 235.2 = 506.3 um high
+    5 x 12 + 4 x 127.7 + 80 = 650.8 um wide and 3 x 12 + 2 x 192.2 = 420.5 um high
 
-which is 1.11 : 1, not the 1.6 : 1 of the plan: the partition came out 1.5
-times taller than planned. The rectangle is fixed at RTL freeze, after the
-first routed run. The keep-out has a placement blockage and routing
-blockages on M1 to M4. The partitions route on M1 to M6, the top on M1 to M7,
+which is 1.55 : 1. The rectangle is fixed with the RTL of the first routed
+run. The keep-out has a placement blockage and routing blockages on M1 to M4. The partitions route on M1 to M6, the top on M1 to M7,
 and M8 and M9 carry the top's supply mesh.

@@ -237,6 +237,42 @@ if { [file exists $top_odb] } {
   }
   verdict [expr {$count == 8 && [llength $wrong] == 0}] "pnc_top: $count partitions in their orientations [lrange $wrong 0 4]"
 
+  # Channels between the partitions and to the die edges at most 12 um wide
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "pnc_chain" && [regexp {u_chain(\d)} [$inst getName] -> chain] } {
+      dict set boxes $chain [$inst getBBox]
+    }
+  }
+  set channel_limit 12.0
+  set widest 0.0
+  set where ""
+  if { [dict size $boxes] == 8 } {
+    set gaps {}
+    foreach row {{0 1 2 3} {4 5 6 7}} {
+      lappend gaps [list "west edge to u_chain[lindex $row 0]" [expr {[[dict get $boxes [lindex $row 0]] xMin] - [$die xMin]}]]
+      foreach left [lrange $row 0 2] right [lrange $row 1 3] {
+        lappend gaps [list "u_chain$left to u_chain$right" [expr {[[dict get $boxes $right] xMin] - [[dict get $boxes $left] xMax]}]]
+      }
+    }
+    foreach column {0 1 2 3} {
+      set upper [dict get $boxes $column]
+      set lower [dict get $boxes [expr {$column + 4}]]
+      lappend gaps [list "central channel at column $column" [expr {[$upper yMin] - [$lower yMax]}]]
+      lappend gaps [list "south edge to u_chain[expr {$column + 4}]" [expr {[$lower yMin] - [$die yMin]}]]
+      lappend gaps [list "north edge to u_chain$column" [expr {[$die yMax] - [$upper yMax]}]]
+    }
+    foreach gap $gaps {
+      set width [microns $block [lindex $gap 1]]
+      if { $width > $widest } {
+        set widest $width
+        set where [lindex $gap 0]
+      }
+    }
+  }
+  verdict [expr {[dict size $boxes] == 8 && $widest <= $channel_limit + 0.01}] \
+    [format "pnc_top: widest channel %.2f um (%s), limit %.1f um" $widest $where $channel_limit]
+
   check_pins pnc_top $block {fft_* west eq_* east} M7 [microns $block [expr {[$die yMax] - $size}]] {east}
   verdict [expr {[lindex [split [set ${settings}::routing_layers] -] end] eq "M7"}] \
     "pnc_top: flow routes signals up to [lindex [split [set ${settings}::routing_layers] -] end]"

@@ -25,11 +25,19 @@ set site [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Four columns of two SRAMs across the whole width: two halves, each a pair
-# of columns facing each other across the SRAM channel
-set core_width [expr {4 * $sram_width + 2 * $sram_channel + $half_gap}]
+# Choose the width that gives the top its 1.6:1 die
+# The top's die is 5 channels and 4 partitions wide plus the keep-out
+# column, and 3 channels and 2 partitions high, so for a partition of area A
+# and width W: 5c + 4W + k = r (3c + 2A / W), a quadratic in W.
+set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
+set linear [expr {5 * $top_channel + $top_keepout - 3 * $top_aspect * $top_channel}]
+set width [expr {(-$linear + sqrt($linear ** 2 + 32 * $top_aspect * $core_area)) / 8}]
+set core_width [expr {$width - 2 * $core_margin}]
+
+# Leave room at least for four SRAM columns, two SRAM channels and the gap between the halves
+set core_width [expr {max($core_width, 4 * $sram_width + 2 * $sram_channel + $half_gap)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($cell_area * $placement_growth + $macro_area) / $utilization / $core_width}]
+set core_height [expr {$core_area / $core_width}]
 set core_height [expr {max($core_height, 2 * $sram_height + 20.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -15,8 +15,30 @@ set sram_channel 12.0
 set half_gap 12.0
 set macro_halo 2.0
 
+# The top's rectangle, which sets the partition's width
+set top_aspect 1.6
+set top_channel 12.0
+set top_keepout 80.0
+
 # Placement
+set scan_chains {core_clk {0 1 2 3}}
+set scan_band 10.0
 set place_density 0.60
 set routing_layers M1-M6
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Clock tree
+set macro_clock_pins {clk}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set hold_margin 15
+
+# Routing
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Views for the top
+set abstract_stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]

@@ -26,10 +26,20 @@ set site [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set die_width [expr {5 * $channel + 4 * $chain_width + $keepout}]
-set die_height [expr {3 * $channel + 2 * $chain_height}]
-set core_width [expr {[snap [expr {$die_width - 2 * $core_margin}] $site_width]}]
-set core_height [expr {[snap [expr {$die_height - 2 * $core_margin}] $row_height]}]
+# Lay the columns and rows on the site grid from the south-west, rounding
+# every step down, so that no channel comes out wider than its 12 um
+set column_x {}
+set x [expr {$core_margin + [snap [expr {$channel - $core_margin}] $site_width]}]
+foreach column {0 1 2 3} {
+  lappend column_x $x
+  set x [expr {$core_margin + [snap [expr {$x + $chain_width + $channel - $core_margin}] $site_width]}]
+}
+set bottom_y [expr {$core_margin + [snap [expr {$channel - $core_margin}] $row_height]}]
+set top_y [expr {$core_margin + [snap [expr {$bottom_y + $chain_height + $channel - $core_margin}] $row_height]}]
+
+# Close the die a channel past the top row, and the keep-out column past the last column
+set core_width [snap [expr {[lindex $column_x 3] + $chain_width + $channel + $keepout - 2 * $core_margin}] $site_width]
+set core_height [snap [expr {$top_y + $chain_height + $channel - 2 * $core_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 utl::info FLW 741 [format "Partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)." \
@@ -48,16 +58,14 @@ foreach inst $chains {
     utl::error FLW 742 "Partition [$inst getName] does not follow the u_chainN names."
   }
   set column [expr {$chain % 4}]
-  set x [expr {$channel + $column * ($chain_width + $channel)}]
+  set x [lindex $column_x $column]
   if { $chain < 4 } {
-    set y [expr {2 * $channel + $chain_height}]
+    set y $top_y
     set orientation R0
   } else {
-    set y $channel
+    set y $bottom_y
     set orientation MX
   }
-  set x [expr {$core_margin + [snap [expr {$x - $core_margin}] $site_width]}]
-  set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $row_height]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }

@@ -21,7 +21,21 @@ set core_margin 1.35
 set partition_halo 1.0
 
 # Placement
+set scan_chains {core_clk {16 17 18} ring_clk {19}}
+set scan_band 10.0
 set place_density 0.50
 set routing_layers M1-M7
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+set macro_clock_pins {}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set hold_margin 15
+
+# Routing
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -4,11 +4,21 @@
 set corner $::env(CORNER)
 set ::pnc_timing_view 1
 source flow/scripts/common.tcl
-load_stage 3_place $corner
+load_stage $abstract_stage $corner
+if { ![string match 3_* $abstract_stage] } {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
 
-# Abstract from the placed database, once
+# Extract the routed wires, or estimate them before routing
+if { [string match 3_* $abstract_stage] } {
+  utl::warn FLW 731 "Views from the placed database $abstract_stage, with estimated wires."
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Abstract once, from the slow session
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

@@ -46,6 +46,17 @@ proc load_stage {stage corner} {
   read_db $::results/$stage.odb
 }
 
+# Slow corner for setup, fast corner for hold, in one session
+proc load_stage_corners {stage} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::results/$stage.odb
+}
+
 proc read_constraints {{test_controls held}} {
   read_sdc $::func_sdc
 
@@ -60,6 +71,9 @@ proc read_constraints {{test_controls held}} {
     level_rc
   }
   set_dont_use $::env(DONT_USE_CELLS)
+  if { [info exists ::clock_tree_built] } {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {

@@ -123,3 +123,191 @@ proc remove_unloaded_ties {} {
     }
   }
 }
+
+# Scan chain stitching
+
+# The clock port that reaches a flop's clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The net that carries a port's value into the core, behind its port buffer
+proc port_input_net {block name} {
+  set term [$block findBTerm $name]
+  if { $term == "NULL" } {
+    utl::error FLW 740 "No port $name for a scan chain."
+  }
+  set net [$term getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The input pin that drives a port, in front of its port buffer
+proc port_output_pin {block name} {
+  set term [$block findBTerm $name]
+  if { $term == "NULL" } {
+    utl::error FLW 741 "No port $name for a scan chain."
+  }
+  set net [$term getNet]
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        return [$inst findITerm A]
+      }
+    }
+  }
+  return $term
+}
+
+# Band and position along the band of a location, alternating direction
+proc serpentine_key {location band dbu} {
+  lassign $location x y
+  set row [expr {int($y / ($band * $dbu))}]
+  return [list $row [expr {$row % 2 == 0 ? $x : -$x}]]
+}
+
+# Where a clock net's driver stands, or the given flop where it has none
+proc clock_net_location {block net_name flop} {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return [$flop getLocation]
+}
+
+# Stitch the scan flops of each clock into the listed chains, in a serpentine
+# order over the block, and write the chains beside the database.
+# spec is a list of clock port and chain numbers, for example {core_clk {0 1 2 3}}.
+proc stitch_scan_chains {spec band file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sort the flops by clock
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [clock_source [$inst findITerm CLK]]
+    dict lappend flops $clock $inst
+  }
+  foreach clock [dict keys $flops] {
+    if { ![dict exists $spec $clock] } {
+      utl::error FLW 742 "[llength [dict get $flops $clock]] scan flops on clock '$clock', which has no chain."
+    }
+  }
+
+  set handle [open $file w]
+  puts $handle "chain\tposition\tinstance\tclock"
+  foreach {clock chains} $spec {
+    if { ![dict exists $flops $clock] } {
+      utl::error FLW 743 "No scan flops on clock $clock."
+    }
+
+    # Order the leaf clock nets in bands from south to north, west to east and
+    # back, and the flops of each leaf the same way, so that neighbours in a
+    # chain mostly share a leaf buffer and need no hold buffer between them
+    set groups [dict create]
+    foreach inst [dict get $flops $clock] {
+      set net [[$inst findITerm CLK] getNet]
+      dict lappend groups [$net getName] $inst
+    }
+    set keyed_groups {}
+    dict for {net_name members} $groups {
+      lassign [serpentine_key [clock_net_location $block $net_name [lindex $members 0]] $band $dbu] row along
+      set keyed {}
+      foreach inst $members {
+        lassign [serpentine_key [$inst getLocation] $band $dbu] inst_row inst_along
+        lappend keyed [list $inst_row $inst_along $inst]
+      }
+      set sorted [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+      lappend keyed_groups [list $row $along $sorted]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+      lappend ordered {*}[lindex $item 2]
+    }
+
+    # Cut the order into chains of equal length
+    set count [llength $ordered]
+    set chain_count [llength $chains]
+    set start 0
+    set index 0
+    foreach chain $chains {
+      set end [expr {($index + 1) * $count / $chain_count}]
+      set members [lrange $ordered $start [expr {$end - 1}]]
+
+      # End no chain on a synchronizer's first stage, which the crossing check reads as a scan path into it
+      set last [expr {[llength $members] - 1}]
+      while { $last > 0 && [string match *stage1_q* [[lindex $members $last] getName]] } {
+        incr last -1
+      }
+      if { $last != [llength $members] - 1 } {
+        set tail [lindex $members $last]
+        set members [lreplace $members $last $last]
+        lappend members $tail
+      }
+
+      # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
+      set previous [port_input_net $block "scan_in\[$chain\]"]
+      set position 0
+      foreach inst $members {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        puts $handle "$chain\t$position\t[$inst getName]\t$clock"
+        incr position
+      }
+      set sink [port_output_pin $block "scan_out\[$chain\]"]
+      set old [$sink getNet]
+      $sink disconnect
+      $sink connect $previous
+      if { $old != "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0 } {
+        odb::dbNet_destroy $old
+      }
+      utl::info FLW 744 "Scan chain $chain on $clock: [llength $members] flops."
+      set start $end
+      incr index
+    }
+  }
+  close $handle
+  remove_unloaded_ties
+}

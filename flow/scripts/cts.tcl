@@ -1,0 +1,134 @@
+# Clock tree
+source flow/scripts/common.tcl
+load_stage_corners 3_place
+read_constraints free
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the net, so the tree builder gives them no
+# macro tree of their own that it balances apart from the registers
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 750 "Held [llength $macro_clocks] macro clock pins off the tree."
+
+# Estimate clock wires on M5, whose resistance is a third of the platform's clock figure
+set_wire_rc -clock -layer M5
+
+# Build the tree from strong buffers with small clusters, for the clock slew limit
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Hang each macro clock pin on the nearest register leaf net
+proc leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_sink 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { [string match BUF* $name] } {
+        # Dummy loads that balance the tree drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+      } elseif { [string match SDF* $name] } {
+        set has_sink 1
+      }
+    }
+    if { $has_sink } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {0 0}
+}
+
+set leaves_of [dict create]
+foreach pair $macro_clocks {
+  lassign $pair iterm root
+  set key [$root getName]
+  if { ![dict exists $leaves_of $key] } {
+    dict set leaves_of $key [leaf_nets $root]
+  }
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best "NULL"
+  set best_distance 0
+  foreach net [dict get $leaves_of $key] {
+    lassign [net_driver_location $net] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 751 "No register leaf of [$root getName] for [[$iterm getInst] getName]."
+  }
+  $iterm connect $best
+}
+utl::info FLW 752 "Connected [llength $macro_clocks] macro clock pins to register leaves."
+
+# Stitch the scan chains along the leaf clock nets
+stitch_scan_chains $scan_chains $scan_band $results/scan_chains.tsv
+
+# Legalize the tree buffers
+estimate_parasitics -placement
+detailed_placement
+
+# Read the constraints again with the tree built, so that port budgets count
+# from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints free
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair setup, then hold at both corners with a margin for the flat top
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Summary
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 4_cts
+write_verilog $results/4_cts.v

@@ -1,0 +1,12 @@
+# Final database, netlist and DEF
+source flow/scripts/common.tcl
+load_stage 5_route SS
+read_constraints
+
+# Stop on a supply pin left open by fill or repair
+source flow/scripts/check_placed.tcl
+
+save_stage 6_final
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_verilog -include_pwr_gnd $results/6_final_pg.v

@@ -1,0 +1,38 @@
+# Routing
+source flow/scripts/common.tcl
+load_stage_corners 4_cts
+set ::clock_tree_built 1
+read_constraints free
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route, leaving room on the lower layers for pin access
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_macro_extension 2
+global_route -congestion_iterations 50 -congestion_report_file $results/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on routed estimates, then route the changes
+repair_design -verbose
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $results/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 5_1_grt
+
+# Detailed route
+detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $results/5_antennas.rpt
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+save_stage 5_route
