@@ -84,6 +84,24 @@ proc check_scan {level block} {
     "$level: $scan scan flops, [llength $plain] plain flops or latches [lrange $plain 0 4]"
 }
 
+# Chains of the flow's settings: each listed chain on one clock, with its ports
+proc check_chains {level block spec wanted} {
+  set numbers {}
+  set missing {}
+  foreach {clock chains} $spec {
+    foreach chain $chains {
+      lappend numbers "$clock:$chain"
+      foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        if { [$block findBTerm $port] == "NULL" } {
+          lappend missing $port
+        }
+      }
+    }
+  }
+  verdict [expr {$numbers eq $wanted && [llength $missing] == 0}] \
+    "$level: scan chains [join $numbers { }] (wanted [join $wanted { }]), [llength $missing] ports missing [lrange $missing 0 4]"
+}
+
 # Pins on their edges, at or below the top routing layer
 proc check_pins {level block rules top_layer below below_edges} {
   set misplaced {}
@@ -182,6 +200,7 @@ if { ![file exists $chain_odb] } {
   verdict [expr {[lindex [split [set ${settings}::routing_layers] -] end] eq "M6"}] \
     "pnc_chain: flow routes up to [lindex [split [set ${settings}::routing_layers] -] end]"
   check_scan pnc_chain $block
+  check_chains pnc_chain $block [set ${settings}::scan_chains] {core_clk:0 core_clk:1 core_clk:2 core_clk:3}
 }
 
 # Top level, once it is placed
@@ -277,6 +296,7 @@ if { [file exists $top_odb] } {
   verdict [expr {[lindex [split [set ${settings}::routing_layers] -] end] eq "M7"}] \
     "pnc_top: flow routes signals up to [lindex [split [set ${settings}::routing_layers] -] end]"
   check_scan pnc_top $block
+  check_chains pnc_top $block [set ${settings}::scan_chains] {core_clk:16 core_clk:17 core_clk:18 ring_clk:19}
 } else {
   puts "check_floorplan: no placed top yet, its checks are left out"
 }
