@@ -28,7 +28,7 @@ TOP := $(BUILD)/pnc_top
 COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
 
 .PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain \
-        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check check-withdrawn check-floorplan \
+        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check flat-timing slvt-share check-withdrawn check-floorplan \
         early signoff clean-chain clean-top FORCE
 
 help:
@@ -213,11 +213,24 @@ early:
 	if [[ -f $(TOP)/3_place.odb ]]; then signoff run signoff/pnc_top.toml --early $(TOP)/3_place.odb; \
 	elif [[ -f $(TOP)/1_synth.v ]]; then signoff run signoff/pnc_top.toml --early $(TOP)/1_synth.v; fi
 
-# Sign-off of what the flow reaches so far: placement of both levels, then the checks
-signoff: report-chain report-top
-	$(MAKE) --no-print-directory check-withdrawn check-floorplan early
-	signoff run signoff/pnc_chain.toml --only lock,design
-	signoff run signoff/pnc_top.toml --only lock,design
+# Own sign-off scripts on the routed levels, after the sign-off runs
+flat-timing:
+	scripts/flat_timing.sh -j 3
+
+slvt-share:
+	python3 scripts/slvt_share.py
+
+# Sign-off: both levels to GDS, the sign-off command on each, then the own
+# scripts; every step runs, and the target fails if any of them failed
+signoff: final-chain abstract-chain final-top
+	status=0; \
+	signoff run signoff/pnc_chain.toml -j 4 || status=1; \
+	signoff run signoff/pnc_top.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn || status=1; \
+	CHAIN_ODB=$(CHAIN)/6_final.odb TOP_ODB=$(TOP)/6_final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory slvt-share || status=1; \
+	exit $$status
 
 clean-chain:
 	rm -rf $(CHAIN)

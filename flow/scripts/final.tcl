@@ -3,6 +3,10 @@ source flow/scripts/common.tcl
 load_stage 5_route SS
 read_constraints
 
+# Fill the empty sites, with fillers of every threshold flavor in use
+filler_placement $fill_cells
+global_connect
+
 # Stop on a supply pin left open by fill or repair
 source flow/scripts/check_placed.tcl
 

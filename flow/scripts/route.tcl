@@ -31,8 +31,4 @@ save_stage 5_1_grt
 # Detailed route
 detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $results/5_antennas.rpt
-
-# Fill the empty sites
-filler_placement $fill_cells
-global_connect
 save_stage 5_route

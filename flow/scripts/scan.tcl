@@ -129,7 +129,7 @@ proc remove_unloaded_ties {} {
 # The clock port that reaches a flop's clock pin, through clock gates and buffers
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net != "NULL"} {incr depth} {
     foreach term [$net getBTerms] {
       return [$term getName]
     }
