@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=transfer_reset"
+      "+test=transfer_reset",
+      "+test=edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,8 @@ class SymbolPlan:
     combine: tuple = None
     spread: float = 3.0
     channel: dict = field(default_factory=dict)
+    target: tuple = None
+    edge: int = None
 
 
 def degrees(value):
@@ -84,6 +86,53 @@ def others_vector(rng, magnitude, angle, spread):
     return (int(np.clip(round(total.real), -limit, limit)), int(np.clip(round(total.imag), -limit, limit)))
 
 
+def target_vector(bins, cfg, leak_taps, codes, ref, sym_ref, target):
+    """Other chains' share that puts the first combined vector of a symbol on target."""
+    result = pm.chain_model(bins, cfg, leak_taps, codes, ref, sym_ref, lambda iteration, est: est)
+    first = result.estimates[0]
+    return (target[0] - first[0], target[1] - first[1])
+
+
+def edge_bins(bins, cfg, leak_taps, residue, shared=None):
+    """Move the first observation position so that T's imaginary part, halved, lands on
+    residue modulo t's LSB. The lower bin's Q part and the upper bin's I part are odd
+    and, given shared, taken from another symbol of the same chain."""
+    positions = pm.observation_positions(cfg, leak_taps)
+    e = (4 * len(positions)).bit_length()
+    modulus = 1 << (14 + e)
+    j = positions[0]
+    rest = sum(bins[k][0] * bins[pm.BINS - 1 - k][1] + bins[k][1] * bins[pm.BINS - 1 - k][0]
+               for k in positions[1:])
+    a, b = bins[j]
+    c, d = bins[pm.BINS - 1 - j]
+    b, c = shared if shared is not None else (b | 1, c | 1)
+    for step in range(4096):
+        a_new = (a + (step // 2 + 1) * (1 if step % 2 else -1)) | 1
+        d_new = (residue - rest - b * c) * pow(a_new, -1, modulus) % modulus
+        if d_new - d > modulus // 2:
+            d_new -= modulus
+        if abs(d_new - d) <= 256 and abs(a_new) < 32768 and abs(d_new) < 32768:
+            bins = list(bins)
+            bins[j] = (a_new, b)
+            bins[pm.BINS - 1 - j] = (c, d_new)
+            return bins, (b, c)
+    raise ValueError("no bins near the edge")
+
+
+def sums_matter(bins, cfg, leak_taps, codes, ref, sym_ref, combined, result, offset):
+    """True when T's imaginary part moved by offset changes the symbol's outputs."""
+    sums = pm.estimate(bins, cfg, leak_taps, codes)
+    moved = pm.Sums(sums.R, sums.RY, sums.S, (sums.T[0], sums.T[1] + offset), sums.G, sums.D)
+    process = pm.chain_process(bins, cfg, leak_taps, codes, ref, sym_ref, sums=moved)
+    next(process)
+    try:
+        for common in combined:
+            process.send(common)
+    except StopIteration as stop:
+        return stop.value.out != result.out or stop.value.estimates != result.estimates
+    raise AssertionError("symbol did not finish")
+
+
 def symbol_info(symbol, result, cpe_ref):
     beta_true = symbol.channel.beta * ps.FULL_SCALE
     c0 = result.c[len(result.c) // 2]
@@ -129,7 +178,9 @@ def chain_case(root, name, plans, leak_taps, seed):
             bins = symbol.bins
 
         # choose the other chains' share of the combined vector
-        if plan.combine is not None:
+        if plan.target is not None:
+            others = target_vector(bins, cfg, leak_taps, codes, ref, plan.sym_ref, plan.target)
+        elif plan.combine is not None:
             others = plan.combine
         else:
             magnitude = abs(channel.gain * channel.pilot_level) * ps.FULL_SCALE / 4
@@ -140,6 +191,12 @@ def chain_case(root, name, plans, leak_taps, seed):
 
         result = pm.chain_model(bins, cfg, leak_taps, codes, ref, plan.sym_ref, combine)
         ref = result.ref
+
+        # check every combined vector of a target symbol: I below 2^12, Q from 2^12 to 2^13 on the target's side
+        if plan.target is not None:
+            for v in result.combined:
+                assert abs(v[0]) < 4096 and 4096 <= abs(v[1]) < 8192 and (v[1] > 0) == (plan.target[1] > 0), \
+                    (name, s, result.combined)
 
         symbols += [pm.pack_bin(b) for b in bins]
         words = [cfg.taps, cfg.iterations, cfg.cluster_len, cfg.cluster_count, cfg.cluster_spacing,
@@ -174,6 +231,7 @@ def top_case(root, name, plans, leak_taps, seed, static_phase):
     cpe_ref = [0.0] * CHAINS
     gains = rng.uniform(0.9, 1.1, CHAINS)
     sizes = np.linspace(0.03, 0.06, CHAINS)[rng.permutation(CHAINS)]
+    edge_parts = [None] * CHAINS
     symbols, params, pilots, estimates, commons, outputs, info = [], [], [], [], [], [], []
     for s, plan in enumerate(plans):
         cfg = plan.cfg
@@ -186,11 +244,21 @@ def top_case(root, name, plans, leak_taps, seed, static_phase):
             cpe = plan.cpe + degrees(static_phase[c]) + degrees(rng.normal(0.0, 2.0))
             channel = random_channel(rng, leak_taps, plan, cpe, gain=gains[c], beta_size=sizes[c])
             chain_symbols.append(ps.make_symbol(rng, cfg, codes, channel))
+            if plan.edge is not None:
+                chain_symbols[-1].bins, edge_parts[c] = edge_bins(chain_symbols[-1].bins, cfg, leak_taps,
+                                                                  plan.edge, edge_parts[c])
             if plan.sym_ref:
                 cpe_ref[c] = cpe
 
         results, combined = pm.top_model([x.bins for x in chain_symbols], cfg, leak_taps, codes,
                                          refs, plan.sym_ref, plan.mask)
+
+        # check that T moved across the edge changes the outputs of every chain
+        if plan.edge is not None:
+            offset = 2 if plan.edge < 0 else -2
+            for c in range(CHAINS):
+                assert sums_matter(chain_symbols[c].bins, cfg, leak_taps, codes, refs[c], plan.sym_ref, combined,
+                                   results[c], offset), (name, s, c)
         refs = [r.ref for r in results]
 
         for c in range(CHAINS):
@@ -287,6 +355,13 @@ def chain_cases(root, seed, only):
         SymbolPlan(cfg, seed=0x1234, index=2, extreme="tiny", combine=(3, -2)),
     ])
 
+    # combined vector near +90 and -90 degrees, 2^12 to 2^13 high
+    cases["chain_quadrature"] = (1, [
+        SymbolPlan(cfg, sym_ref=1, seed=0x0C0D, index=0, cpe=degrees(20.0)),
+        SymbolPlan(cfg, seed=0x0C0D, index=1, cpe=degrees(110.0), target=(-200, 6000)),
+        SymbolPlan(cfg, seed=0x0C0D, index=2, cpe=degrees(-70.0), target=(200, -6000)),
+    ])
+
     for n, (name, (leak_taps, plans)) in enumerate(cases.items()):
         if only and name not in only:
             continue
@@ -322,6 +397,13 @@ def top_cases(root, seed, only):
     cases["top_cfgmix"] = (1, [SymbolPlan(mixes[s], sym_ref=int(s == 0), seed=seeds[s], index=s, mask=masks[s],
                                           cpe=degrees(cpes[s]))
                                for s in range(4)])
+
+    # one observation position; T's imaginary part just below and exactly on a multiple of t's LSB
+    cfg = pm.Config(taps=0, iterations=6, cluster_len=3, cluster_count=1, cluster_spacing=3, cluster_offset=400)
+    cases["top_edge"] = (1, [
+        SymbolPlan(cfg, sym_ref=1, seed=0x5EED, index=0, mask=0xFF, cpe=degrees(10.0), edge=-1),
+        SymbolPlan(cfg, seed=0x5EED, index=1, mask=0xFF, cpe=degrees(30.0), edge=0),
+    ])
 
     for n, (name, (leak_taps, plans)) in enumerate(cases.items()):
         if only and name not in only:

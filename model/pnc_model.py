@@ -432,14 +432,18 @@ class ChainResult:
     cs: list = field(default_factory=list)
 
 
-def chain_process(bins, cfg, leak_taps, codes, ref, sym_ref):
-    """Yields each phase_est and expects the combined vector back by send()."""
+def chain_process(bins, cfg, leak_taps, codes, ref, sym_ref, sums=None):
+    """Yields each phase_est and expects the combined vector back by send().
+
+    Given sums, the solve starts from them instead of from the estimator.
+    """
     L = leak_taps
     N = 2 * L + 1
     assert not config_errors(cfg, leak_taps), config_errors(cfg, leak_taps)
     assert len(codes) >= 2 * cfg.pilot_count
 
-    sums = estimate(bins, cfg, L, codes)
+    if sums is None:
+        sums = estimate(bins, cfg, L, codes)
     solve = convert(sums, cfg, L)
     cy, cs = eliminate(solve.A)
     bs = [solve.A[i][N + 1] for i in range(N)]

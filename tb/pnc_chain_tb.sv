@@ -13,7 +13,7 @@ module pnc_chain_tb;
     // Symbol and case sizes
     localparam integer BINS = 1584;
     localparam integer SLOT = 8920;
-    localparam integer CASES = 6;
+    localparam integer CASES = 7;
     localparam integer CASE_SLOTS = 4;
     localparam integer CASE_SYMBOLS = CASES * CASE_SLOTS;
     localparam integer PARAM_WORDS = 16;
@@ -30,6 +30,9 @@ module pnc_chain_tb;
     localparam integer MIN_ITERATIONS = 6;
     localparam integer WATCHDOG_CYCLES = 120000;
 
+    // Cycles after proc_done until the compensator's gate has closed and eq_data holds
+    localparam integer HOLD_SETTLE = 8;
+
     // Cases
     localparam integer BASIC = 0;
     localparam integer FULL = 1;
@@ -37,6 +40,7 @@ module pnc_chain_tb;
     localparam integer REFPHASE = 3;
     localparam integer EXTREME = 4;
     localparam integer ZERO = 5;
+    localparam integer QUADRATURE = 6;
 
     // Bin timing in a slot
     localparam integer PACKED = 0;
@@ -170,6 +174,8 @@ module pnc_chain_tb;
     integer pilots_left = 0;
     integer pilot_index = 0;
     integer pilot_start = 0;
+    reg        holding = 1'b1;
+    reg [31:0] held = 32'd0;
     reg [18:0] others_i = 19'd0;
     reg [18:0] others_q = 19'd0;
     reg        return_valid [1:4];
@@ -286,6 +292,7 @@ module pnc_chain_tb;
             load_case(REFPHASE, "chain_refphase");
             load_case(EXTREME, "chain_extreme");
             load_case(ZERO, "chain_zero");
+            load_case(QUADRATURE, "chain_quadrature");
         end
     endtask
 
@@ -491,6 +498,8 @@ module pnc_chain_tb;
                 done_cycle = -1000;
             end
             rst_seen = 1'b1;
+            holding = 1'b1;
+            held = 32'd0;
             for (k = 1; k <= 4; k = k + 1) begin
                 return_valid[k] = 1'b0;
                 return_data[k] = 38'd0;
@@ -568,6 +577,15 @@ module pnc_chain_tb;
                                long_q[0].first));
             end
 
+            // Between passes eq_data holds, and after a reset it holds zero
+            if (holding && eq_data !== held) begin
+                fail($sformatf("cycle %0d: eq_data %s while idle, held %s", cycle, bin_text(eq_data), bin_text(held)));
+            end
+            if (!holding && cycle == done_cycle + HOLD_SETTLE) begin
+                holding = 1'b1;
+                held = eq_data;
+            end
+
             // Phase estimates
             if (phase_est_valid) begin
                 if (!active) begin
@@ -595,6 +613,9 @@ module pnc_chain_tb;
                 end
                 last_est_cycle = cycle;
                 iterations_seen = iterations_seen + 1;
+                if (iterations_seen == active_iterations) begin
+                    holding = 1'b0;
+                end
             end
 
             // Output bins
@@ -796,6 +817,7 @@ module pnc_chain_tb;
             slot = cycle;
             send_case(REFPHASE, PACKED, slot);
             send_case(ZERO, SCATTER, slot);
+            send_case(QUADRATURE, ALTERNATE, slot);
             drain(2 * SLOT);
         end
     endtask

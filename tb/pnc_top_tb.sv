@@ -11,7 +11,7 @@ module pnc_top_tb;
     localparam integer CHAINS = 8;
     localparam integer BINS = 1584;
     localparam integer SLOT = 8920;
-    localparam integer CASES = 3;
+    localparam integer CASES = 4;
     localparam integer CASE_SLOTS = 4;
     localparam integer CASE_SYMBOLS = CASES * CASE_SLOTS;
     localparam integer PARAM_WORDS = 16;
@@ -32,10 +32,35 @@ module pnc_top_tb;
     localparam integer PROBE_DELAY = 5;
     localparam integer WATCHDOG_CYCLES = 300000;
 
+    // Counting the first core clock edge that samples core_rst_n low as edge 1, the outputs read
+    // zero from edge 8 on: two synchronizer stages, the distribution register, two partition reset
+    // registers and the column register take edges 1 to 6, and the output registers clear at edge 7.
+    // All eight chains take the same path.
+    localparam integer RESET_QUIET_EDGES = 8;
+
+    // Symbol index wrap: one-bin symbols from a frame start, one every few cycles
+    localparam integer FRAME_SYMBOLS = 1120;
+    localparam integer ONE_BIN_GAP = 16;
+
+    // Clear against an event of the same flag. The event's first bin is driven at the first falling
+    // core edge after the offset's rising edge, counted from the falling ring edge that presents the
+    // data word, and sets the flag at the third rising edge after that (edge register, sequencer,
+    // flag). The clear acts at the third rising core edge after the ring edge that takes the data
+    // word (two synchronizer stages, then the flag). With the bench's clock phases both fall on the
+    // same edge at offset 5.
+    localparam integer SWEEP_OFFSETS = 10;
+    localparam integer SAME_CYCLE_OFFSET = 5;
+
+    // Symbols that follow each other closely, and the wait for outputs that must not come
+    localparam integer CLOSE_SLOT = 1700;
+    localparam integer LAG_WAIT = 5000;
+    localparam integer RESET_SETTLE = 40;
+
     // Cases
     localparam integer BASIC = 0;
     localparam integer MASK = 1;
     localparam integer CFGMIX = 2;
+    localparam integer EDGE = 3;
 
     // Bin timing in a slot
     localparam integer PACKED = 0;
@@ -62,6 +87,7 @@ module pnc_top_tb;
     localparam [15:0] MISALIGNED_FIRST = 16'h02;
     localparam [15:0] SHORT = 16'h04;
     localparam [15:0] LONG = 16'h08;
+    localparam [15:0] ALL_FLAGS = 16'h1f;
     localparam [15:0] REFUSED_PENDING = 16'h01;
     localparam [15:0] REFUSED_PATTERN = 16'h02;
     localparam [15:0] PENDING = 16'h04;
@@ -128,6 +154,8 @@ module pnc_top_tb;
     integer ring_keep = 0;
     real    frame_data_time = 0.0;
     reg     core_in_reset = 1'b1;
+    integer reset_edges = 0;
+    reg     outputs_quiet = 1'b1;
     integer ring_quiet = 0;
 
     // Expected symbols and output progress
@@ -240,6 +268,7 @@ module pnc_top_tb;
             load_case(BASIC, "top_basic");
             load_case(MASK, "top_mask");
             load_case(CFGMIX, "top_cfgmix");
+            load_case(EDGE, "top_edge");
         end
     endtask
 
@@ -358,6 +387,9 @@ module pnc_top_tb;
             if (entry >= 0) begin
                 exp_end[entry] = last;
             end
+            if (longest >= BINS && !cut) begin
+                outputs_quiet = 1'b0;
+            end
             driving = 1'b0;
         end
     endtask
@@ -452,6 +484,63 @@ module pnc_top_tb;
         end
     endtask
 
+    // Wait until chain 0 has sent some bins of the last expected symbol
+    task automatic wait_output(input integer count, input integer limit);
+        integer waited;
+        begin
+            waited = 0;
+            while (!(chain_pos[0] == exp_count - 1 && chain_bins[0] >= count)) begin
+                @(negedge core_clk);
+                waited = waited + 1;
+                if (waited > limit) begin
+                    fail($sformatf("no output bin %0d within %0d cycles", count, limit));
+                end
+            end
+        end
+    endtask
+
+    // A first bin on one chain alone
+    task automatic lone_first(input integer chain);
+        begin
+            while (driving) begin
+                @(negedge core_clk);
+            end
+            driving = 1'b1;
+            drive_idle();
+            fft_valid[chain] = 1'b1;
+            fft_first[chain] = 1'b1;
+            fft_frame = 1'b0;
+            @(negedge core_clk);
+            drive_idle();
+            fft_first = 8'd0;
+            driving = 1'b0;
+        end
+    endtask
+
+    // One-bin symbols on all chains, the first with the frame start; each ends the one before short
+    task automatic send_one_bin_symbols(input integer count, input reg frame);
+        integer k;
+        begin
+            while (driving) begin
+                @(negedge core_clk);
+            end
+            driving = 1'b1;
+            $display("cycle %0d: %0d one-bin symbols, one every %0d cycles", core_cycle, count, ONE_BIN_GAP);
+            for (k = 0; k < count; k = k + 1) begin
+                drive_idle();
+                fft_valid = 8'hff;
+                fft_first = 8'hff;
+                fft_frame = frame && k == 0;
+                last_first_cycle = core_cycle;
+                @(negedge core_clk);
+                drive_idle();
+                fft_first = 8'd0;
+                repeat (ONE_BIN_GAP - 1) @(negedge core_clk);
+            end
+            driving = 1'b0;
+        end
+    endtask
+
     // Output monitor
     always @(posedge core_clk) begin : outputs
         integer c;
@@ -467,12 +556,27 @@ module pnc_top_tb;
                     chain_pos[c] = exp_count;
                     chain_bins[c] = 0;
                 end
+                reset_edges = 0;
             end
             core_in_reset = 1'b1;
+            outputs_quiet = 1'b1;
+            reset_edges = reset_edges + 1;
+
+            // The reset reaches the outputs of every chain in the same cycle
+            if (reset_edges >= RESET_QUIET_EDGES && (eq_valid !== 8'd0 || eq_data !== 256'd0)) begin
+                fail($sformatf("cycle %0d: outputs not zero %0d cycles into reset: eq_valid %b", core_cycle,
+                               reset_edges, eq_valid));
+            end
         end else begin
             core_in_reset = 1'b0;
             if ($isunknown(eq_valid)) begin
                 fail($sformatf("cycle %0d: eq_valid unknown", core_cycle));
+            end
+
+            // Every register has reset, so the outputs stay zero until a whole symbol has arrived
+            if (outputs_quiet && (eq_valid !== 8'd0 || eq_data !== 256'd0)) begin
+                fail($sformatf("cycle %0d: outputs not zero after reset before any symbol: eq_valid %b", core_cycle,
+                               eq_valid));
             end
             oldest = exp_count;
             for (c = 0; c < CHAINS; c = c + 1) begin
@@ -1002,6 +1106,9 @@ module pnc_top_tb;
 
     task automatic run_short;
         integer slot;
+        integer c;
+        reg [15:0] flags;
+        reg [15:0] first_clear;
         begin
             start_run(symbol_id(BASIC, 0));
             slot = core_cycle + 100;
@@ -1011,23 +1118,28 @@ module pnc_top_tb;
             opt_length[5] = 1000;
             start_symbol(slot + SLOT, symbol_id(BASIC, 1), PACKED, 1'b0, 1'b0);
 
-            // Chain 3 a cycle late and chain 6 long: flagged and still processed
-            opt_delay[3] = 1;
-            opt_length[6] = BINS + 50;
+            // Chains 1 to 7 a cycle late and every chain long: flagged and still processed
+            for (c = 0; c < CHAINS; c = c + 1) begin
+                opt_delay[c] = (c == 0) ? 0 : 1;
+                opt_length[c] = BINS + 10 * (c + 1);
+            end
             start_symbol(slot + 2 * SLOT, symbol_id(BASIC, 2), PACKED, 1'b0, 1'b1);
             drain(3 * SLOT);
 
-            // Sticky flags, cleared one bit at a time
-            expect_register(CHAIN_STATUS + 0, 16'd0);
-            expect_register(CHAIN_STATUS + 3, MISALIGNED_FIRST);
-            expect_register(CHAIN_STATUS + 5, SHORT);
-            expect_register(CHAIN_STATUS + 6, LONG);
-            expect_register(CHAIN_STATUS + 7, 16'd0);
-            expect_register(CHAIN_STATUS + 5, SHORT);
-            clear_sticky(CHAIN_STATUS + 5, 16'd0, SHORT);
-            clear_sticky(CHAIN_STATUS + 5, SHORT, 16'd0);
-            clear_sticky(CHAIN_STATUS + 3, MISALIGNED_FIRST, 16'd0);
-            clear_sticky(CHAIN_STATUS + 6, LONG | SHORT, 16'd0);
+            // A one-bin symbol on every chain, ended short by the next
+            send_one_bin_symbols(2, 1'b0);
+            idle_core(100);
+
+            // Sticky flags of every chain, one bit cleared and then the rest
+            expect_register(CHAIN_STATUS + 5, SHORT | LONG | MISALIGNED_FIRST);
+            clear_sticky(CHAIN_STATUS + 5, 16'd0, SHORT | LONG | MISALIGNED_FIRST);
+            for (c = 0; c < CHAINS; c = c + 1) begin
+                flags = SHORT | LONG | ((c == 0) ? 16'd0 : MISALIGNED_FIRST);
+                first_clear = (c % 3 == 0) ? LONG : ((c % 3 == 1) ? MISALIGNED_FIRST : SHORT);
+                expect_register(CHAIN_STATUS + c, flags);
+                clear_sticky(CHAIN_STATUS + c, first_clear, flags & ~first_clear);
+                clear_sticky(CHAIN_STATUS + c, ALL_FLAGS, 16'd0);
+            end
             expect_chain_status(16'd0);
             finish_run(2);
         end
@@ -1036,6 +1148,8 @@ module pnc_top_tb;
     task automatic run_status;
         integer slot;
         integer c;
+        integer k;
+        reg kept [0:SWEEP_OFFSETS-1];
         begin
             start_run(symbol_id(BASIC, 0));
 
@@ -1057,7 +1171,94 @@ module pnc_top_tb;
             idle_ring(STICKY_WAIT);
             expect_chain_status(16'd0);
             expect_register(STATUS, HOLD_VALID);
+
+            // Chain 5 four reports ahead: every aligned symbol meets an older chain 5 report
+            for (k = 0; k < 4; k = k + 1) begin
+                lone_first(5);
+                idle_core(10);
+            end
+            slot = core_cycle + 100;
+            for (k = 0; k < 5; k = k + 1) begin
+                start_symbol(slot + k * CLOSE_SLOT, -1, PACKED, 1'b0, 1'b0);
+            end
+            wait_core(slot + 4 * CLOSE_SLOT + BINS + LAG_WAIT);
+            for (c = 0; c < CHAINS; c = c + 1) begin
+                expect_register(CHAIN_STATUS + c, (c == 5) ? (OVERRUN | MISALIGNED_FIRST | SHORT) : 16'd0);
+            end
+            core_reset();
+            idle_core(RESET_SETTLE);
+
+            // Sweep an event of the same flag across a clear, which acts at SAME_CYCLE_OFFSET
+            for (k = 0; k < SWEEP_OFFSETS; k = k + 1) begin
+                clear_against_event(k, kept[k]);
+            end
+            for (k = 0; k < SWEEP_OFFSETS; k = k + 1) begin
+                if (kept[k] && k < SAME_CYCLE_OFFSET) begin
+                    fail($sformatf("event at offset %0d before the clear: the flag was not cleared", k));
+                end
+                if (!kept[k] && k >= SAME_CYCLE_OFFSET) begin
+                    fail($sformatf("event at offset %0d, not before the clear: the event was lost", k));
+                end
+            end
+            if (!failed) begin
+                $display("events from offset %0d on outlast the clear", SAME_CYCLE_OFFSET);
+            end
+
+            // A second clear before the acknowledge is merged with the first, so a later event stays
+            lone_first(4);
+            idle_ring(RING_SETTLE);
+            frame_data_time = 0.0;
+            fork
+                ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+                begin
+                    wait (frame_data_time > 0.0);
+                    #(frame_data_time - $realtime + RING_PERIOD);
+                    @(negedge core_clk);
+                    lone_first(4);
+                end
+            join
+            ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+            idle_ring(STICKY_WAIT);
+            expect_register(CHAIN_STATUS + 4, MISALIGNED_FIRST | SHORT);
+            clear_sticky(CHAIN_STATUS + 4, ALL_FLAGS, 16'd0);
+            core_reset();
+            idle_core(RESET_SETTLE);
+            expect_chain_status(16'd0);
+            expect_register(STATUS, HOLD_VALID | PENDING);
             finish_run(3);
+        end
+    endtask
+
+    // Clear the misaligned-first flag of chain 4 with a new event at an offset from the write
+    task automatic clear_against_event(input integer offset, output reg kept);
+        reg [15:0] data;
+        begin
+            lone_first(4);
+            idle_ring(RING_SETTLE);
+            frame_data_time = 0.0;
+            fork
+                ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+                begin
+                    wait (frame_data_time > 0.0);
+                    repeat (offset) @(posedge core_clk);
+                    @(negedge core_clk);
+                    lone_first(4);
+                end
+            join
+            idle_ring(STICKY_WAIT);
+            ring_read(CHAIN_STATUS + 4, data);
+            if ((data & ~MISALIGNED_FIRST) !== SHORT) begin
+                fail($sformatf("ring cycle %0d: chain 4 status %h, expected short and perhaps misaligned", ring_cycle,
+                               data));
+            end
+            kept = data[1];
+            if (kept) begin
+                $display("event offset %0d: flag kept", offset);
+            end else begin
+                $display("event offset %0d: flag cleared", offset);
+            end
+            core_reset();
+            idle_core(RESET_SETTLE);
         end
     endtask
 
@@ -1101,6 +1302,15 @@ module pnc_top_tb;
             drain(3 * SLOT);
             expect_chain_status(16'd0);
             expect_register(STATUS, HOLD_VALID);
+
+            // Core reset while output bins leave
+            slot = core_cycle + 100;
+            start_later(slot, symbol_id(MASK, 1), PACKED, 1'b0, 1'b1);
+            wait_output(300, 2 * SLOT);
+            core_reset();
+            idle_core(400);
+            expect_chain_status(16'd0);
+            expect_register(STATUS, HOLD_VALID | PENDING);
             finish_run(3);
         end
     endtask
@@ -1261,6 +1471,24 @@ module pnc_top_tb;
         end
     endtask
 
+    task automatic run_edge;
+        integer slot;
+        begin
+            start_run(symbol_id(EDGE, 0));
+
+            // One-bin symbols from a frame start, so that the next symbol index wraps to 0
+            send_one_bin_symbols(FRAME_SYMBOLS, 1'b1);
+            wait_not_pending(20);
+            slot = core_cycle + 100;
+            start_symbol(slot, symbol_id(EDGE, 0), PACKED, 1'b0, 1'b1);
+            start_symbol(slot + SLOT, symbol_id(EDGE, 1), ALTERNATE, 1'b0, 1'b1);
+            drain(3 * SLOT);
+            expect_chain_status(SHORT);
+            expect_register(STATUS, HOLD_VALID);
+            finish_run(2);
+        end
+    endtask
+
     initial begin : scenario
         integer c;
         if (!$value$plusargs("test=%s", test)) begin
@@ -1285,6 +1513,7 @@ module pnc_top_tb;
             "ring_reset": run_ring_reset();
             "both_reset": run_both_reset();
             "transfer_reset": run_transfer_reset();
+            "edge": run_edge();
             default: fail($sformatf("unknown test %s", test));
         endcase
     end
