@@ -1,5 +1,5 @@
 # Andkhoy-PNC top level: the implementation
-include = "signoff/pnc_top.limits.toml"
+include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.bumps.toml"]
 design = "designs/pnc_top.json"
 
 [files]
