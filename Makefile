@@ -28,7 +28,7 @@ TOP := $(BUILD)/pnc_top
 COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
 
 .PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain \
-        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check flat-timing slvt-share check-withdrawn check-floorplan \
+        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check flat-timing slvt-share scan-shift four-state check-withdrawn check-floorplan \
         early signoff clean-chain clean-top FORCE
 
 help:
@@ -220,6 +220,16 @@ flat-timing:
 slvt-share:
 	python3 scripts/slvt_share.py
 
+# Scan flush through every chain of the final netlists, at 100 MHz
+scan-shift:
+	tests/scan/run.py pnc_chain --threads 4 --out $(BUILD)/scan/pnc_chain
+	tests/scan/run.py pnc_top --threads 4 --out $(BUILD)/scan/pnc_top
+
+# Four-state simulation of the RTL: no control output unknown after reset
+four-state:
+	tests/four_state/run.py pnc_chain --out $(BUILD)/four_state/pnc_chain_rtl
+	tests/four_state/run.py pnc_top --out $(BUILD)/four_state/pnc_top_rtl
+
 # Sign-off: both levels to GDS, the sign-off command on each, then the own
 # scripts; every step runs, and the target fails if any of them failed
 signoff: final-chain abstract-chain final-top
@@ -230,6 +240,8 @@ signoff: final-chain abstract-chain final-top
 	CHAIN_ODB=$(CHAIN)/6_final.odb TOP_ODB=$(TOP)/6_final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status
 
 clean-chain:
@@ -257,4 +269,4 @@ ci-function:
 
 ci-flow: report-chain
 	$(MAKE) --no-print-directory synth-top ABSTRACT_STAGE=3_place
-	$(MAKE) --no-print-directory check-withdrawn check-floorplan early
+	$(MAKE) --no-print-directory check-withdrawn check-floorplan early four-state

@@ -84,3 +84,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Drop hold from core to ring for the same reason
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Drop the partitions' scan paths in functional mode. scan_en is held at 0 here
+# and reaches every partition flop's SE pin unbuffered by logic, so no partition
+# flop takes its SI pin and the scan_in and scan_out pins of a partition carry no
+# functional data; the shift mode times these paths at 10 ns.
+set_false_path -to [get_pins {u_chain*/scan_in[*]}]
+# Drop them from the partitions' scan_out pins for the same reason
+set_false_path -from [get_pins {u_chain*/scan_out[*]}]

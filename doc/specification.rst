@@ -532,5 +532,41 @@ partitions of 127.7 x 192.2 um this gives a die of
     5 x 12 + 4 x 127.7 + 80 = 650.8 um wide and 3 x 12 + 2 x 192.2 = 420.5 um high
 
 which is 1.55 : 1. The rectangle is fixed with the RTL of the first routed
-run. The keep-out has a placement blockage and routing blockages on M1 to M4. The partitions route on M1 to M6, the top on M1 to M7,
-and M8 and M9 carry the top's supply mesh.
+run. The keep-out has a placement blockage and routing blockages on M1 to M4.
+The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry the
+top's supply mesh.
+
+Scan and clock tree
+-------------------
+
+Every flip-flop is a scan flip-flop (SDFH, whose only output is QN, so each
+stage of a chain inverts) and every clock gate takes ``scan_en`` on its test
+pin, so the gates are open in shift. The chains are stitched by the flow
+after the clock tree is built:
+
+========================  ==========================================================
+chains                    contents
+========================  ==========================================================
+partition 0 to 3          the partition's flops, about 1,686 each, ``scan_in[k]`` to ``scan_out[k]``
+top 0 to 15               chain k of partition c (top row), then chain k of
+                          partition c + 4 (bottom row), as ``scan_in[4c + k]`` to
+                          ``scan_out[4c + k]``
+top 16 to 18              the top's ``core_clk`` flops
+top 19                    the top's ``ring_clk`` flops
+========================  ==========================================================
+
+Within a chain the flops follow their leaf clock nets, and the leaves follow
+a serpentine order over the block in 10 um bands, so that neighbours in a
+chain mostly share a leaf buffer. No chain ends on the first stage of a
+synchronizer. ``build/LEVEL/scan_chains.tsv`` lists every chain in order.
+A chain of N flops delivers ``scan_in`` at ``scan_out`` after N shift clocks,
+inverted when N is odd.
+
+The clock tree is built from BUFx4, BUFx8 and BUFx12f buffers with sinks
+clustered by 16 within 20 um. The SRAM clock pins are taken off the net while
+the tree is built, because the tree builder would balance them apart from the
+registers, and are then connected to the register leaf nearest each pin.
+After the tree the constraints are read again, so that the port budgets
+count from the registers' mean clock arrival. Hold is repaired at the SS and
+FF corners together with a margin of 15 ps, which leaves room for the few
+picoseconds by which hold inside a partition reads worse in flat timing.

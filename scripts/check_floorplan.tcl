@@ -57,11 +57,15 @@ proc covers {box area} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
 }
 
-# Utilization, with taps and macros, over the core
+# Utilization, with taps and macros, over the core; fill and decap cells,
+# which the final stage adds to every empty site, are left out
 proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]
@@ -82,6 +86,43 @@ proc check_scan {level block} {
   }
   verdict [expr {[llength $plain] == 0 && $scan > 0}] \
     "$level: $scan scan flops, [llength $plain] plain flops or latches [lrange $plain 0 4]"
+
+  # Every scan enable comes from scan_en through buffers alone, which the
+  # top's functional false paths on the partitions' scan pins rely on
+  set enable_nets {}
+  set term [$block findBTerm scan_en]
+  if { $term != "NULL" && [$term getNet] != "NULL" } {
+    set pending [list [$term getNet]]
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { [dict exists $enable_nets [$net getName]] } {
+        continue
+      }
+      dict set enable_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+          set output [[$inst findITerm Y] getNet]
+          if { $output != "NULL" } {
+            lappend pending $output
+          }
+        }
+      }
+    }
+  }
+  set stray {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if { $net == "NULL" || ![dict exists $enable_nets [$net getName]] } {
+      lappend stray [$inst getName]
+    }
+  }
+  verdict [expr {[llength $stray] == 0 && $scan > 0}] \
+    "$level: every scan enable driven from scan_en by buffers, [llength $stray] others [lrange $stray 0 4]"
 }
 
 # Chains of the flow's settings: each listed chain on one clock, with its ports

@@ -35,6 +35,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 set hold_margin 15
+set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Routing
 set routing_adjustment 0.25

@@ -28,18 +28,21 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Lay the columns and rows on the site grid from the south-west, rounding
 # every step down, so that no channel comes out wider than its 12 um
+# place_macro moves a partition by up to a few tens of nanometres to put its
+# pins on tracks, so the steps aim 0.1 um short of the channel.
+set step [expr {$channel - 0.1}]
 set column_x {}
-set x [expr {$core_margin + [snap [expr {$channel - $core_margin}] $site_width]}]
+set x [expr {$core_margin + [snap [expr {$step - $core_margin}] $site_width]}]
 foreach column {0 1 2 3} {
   lappend column_x $x
-  set x [expr {$core_margin + [snap [expr {$x + $chain_width + $channel - $core_margin}] $site_width]}]
+  set x [expr {$core_margin + [snap [expr {$x + $chain_width + $step - $core_margin}] $site_width]}]
 }
-set bottom_y [expr {$core_margin + [snap [expr {$channel - $core_margin}] $row_height]}]
-set top_y [expr {$core_margin + [snap [expr {$bottom_y + $chain_height + $channel - $core_margin}] $row_height]}]
+set bottom_y [expr {$core_margin + [snap [expr {$step - $core_margin}] $row_height]}]
+set top_y [expr {$core_margin + [snap [expr {$bottom_y + $chain_height + $step - $core_margin}] $row_height]}]
 
 # Close the die a channel past the top row, and the keep-out column past the last column
-set core_width [snap [expr {[lindex $column_x 3] + $chain_width + $channel + $keepout - 2 * $core_margin}] $site_width]
-set core_height [snap [expr {$top_y + $chain_height + $channel - 2 * $core_margin}] $row_height]
+set core_width [snap [expr {[lindex $column_x 3] + $chain_width + $step + $keepout - 2 * $core_margin}] $site_width]
+set core_height [snap [expr {$top_y + $chain_height + $step - 2 * $core_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 utl::info FLW 741 [format "Partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)." \

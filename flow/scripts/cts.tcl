@@ -95,9 +95,19 @@ foreach pair $macro_clocks {
   if { $best == "NULL" } {
     utl::error FLW 751 "No register leaf of [$root getName] for [[$iterm getInst] getName]."
   }
-  $iterm connect $best
+
+  # Drive the pin through a buffer of its own beside it, so that the leaf
+  # sees one small input and the pin a sharp edge
+  set macro [$iterm getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[$macro getName]_clock_buffer"]
+  set local [odb::dbNet_create $block "[$macro getName]_clock"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
 }
-utl::info FLW 752 "Connected [llength $macro_clocks] macro clock pins to register leaves."
+utl::info FLW 752 "Connected [llength $macro_clocks] macro clock pins to register leaves through buffers."
 
 # Stitch the scan chains along the leaf clock nets
 stitch_scan_chains $scan_chains $scan_band $results/scan_chains.tsv
@@ -109,14 +119,20 @@ detailed_placement
 # Read the constraints again with the tree built, so that port budgets count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_constraints free
+read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Repair setup, then hold at both corners with a margin for the flat top
+# Repair setup with the test controls held off, as in functional mode
 repair_timing -setup -verbose
+
+# Repair hold at both corners with the test controls free, so that shift
+# paths are repaired too, with a margin for the flat top
+read_constraints free
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@
 source flow/scripts/common.tcl
 load_stage_corners 4_cts
 set ::clock_tree_built 1
-read_constraints free
+read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route, leaving room on the lower layers for pin access
@@ -16,6 +16,8 @@ report_worst_slack -min
 # Repair on routed estimates, then route the changes
 repair_design -verbose
 repair_timing -setup -verbose
+read_constraints free
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

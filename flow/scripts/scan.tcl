@@ -194,6 +194,32 @@ proc port_output_pin {block name} {
   return $term
 }
 
+# A flop whose clock passes a clock gate
+proc behind_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 1000 && $net != "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set cell [$driver getInst]
+    if { [string match ICG* [[$cell getMaster] getName]] } {
+      return 1
+    }
+    set input [$cell findITerm A]
+    if { $input == "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Band and position along the band of a location, alternating direction
 proc serpentine_key {location band dbu} {
   lassign $location x y
@@ -274,15 +300,23 @@ proc stitch_scan_chains {spec band file} {
       set end [expr {($index + 1) * $count / $chain_count}]
       set members [lrange $ordered $start [expr {$end - 1}]]
 
-      # End no chain on a synchronizer's first stage, which the crossing check reads as a scan path into it
+      # End each chain on a flop of the ungated register tree, whose clock
+      # arrives near the mean and so meets the port skew limit at scan_out,
+      # and never on a synchronizer's first stage, which the crossing check
+      # would read as a scan path into it
       set last [expr {[llength $members] - 1}]
-      while { $last > 0 && [string match *stage1_q* [[lindex $members $last] getName]] } {
-        incr last -1
+      set tail $last
+      while { $tail > 0 && $last - $tail < 400 && ([string match *stage1_q* [[lindex $members $tail] getName]] \
+          || [behind_clock_gate [lindex $members $tail]]) } {
+        incr tail -1
       }
-      if { $last != [llength $members] - 1 } {
-        set tail [lindex $members $last]
-        set members [lreplace $members $last $last]
-        lappend members $tail
+      if { $last - $tail >= 400 || [string match *stage1_q* [[lindex $members $tail] getName]] } {
+        utl::error FLW 745 "No ungated flop to end scan chain $chain on."
+      }
+      if { $tail != $last } {
+        set flop [lindex $members $tail]
+        set members [lreplace $members $tail $tail]
+        lappend members $flop
       }
 
       # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
