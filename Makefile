@@ -264,8 +264,8 @@ ci:
 ci-function:
 	python3 model/test_model.py
 	tests/unit/run.sh
-	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_chain -j 6
-	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pnc_top -j 6
+	signoff run signoff/pnc_chain.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/pnc_chain -j 6
+	signoff run signoff/pnc_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/pnc_top -j 6
 
 ci-flow: report-chain
 	$(MAKE) --no-print-directory synth-top ABSTRACT_STAGE=3_place

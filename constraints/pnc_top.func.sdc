@@ -85,10 +85,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Drop hold from core to ring for the same reason
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# Drop the partitions' scan paths in functional mode. scan_en is held at 0 here
-# and reaches every partition flop's SE pin unbuffered by logic, so no partition
-# flop takes its SI pin and the scan_in and scan_out pins of a partition carry no
-# functional data; the shift mode times these paths at 10 ns.
-set_false_path -to [get_pins {u_chain*/scan_in[*]}]
-# Drop them from the partitions' scan_out pins for the same reason
-set_false_path -from [get_pins {u_chain*/scan_out[*]}]
+# Drop setup on the scan paths in functional mode. scan_en is held at 0 here and reaches
+# every scan flop's SE pin, in the top and in the partitions, through buffers
+# alone (check_floorplan checks this), so no flop takes its SI pin and the scan
+# ports and the partitions' scan pins carry no functional data. The shift mode
+# times these paths at 10 ns; hold stays, since it is the same in both modes.
+set_false_path -setup -from [concat $core_scan_inputs $ring_scan_input]
+# Drop the paths into the scan outputs, which only the chains' last flops drive
+set_false_path -setup -to [concat $core_scan_outputs $ring_scan_output]
+# Drop the paths into the partitions' scan inputs
+set_false_path -setup -to [get_pins {u_chain*/scan_in[*]}]
+# Drop the paths from the partitions' scan outputs
+set_false_path -setup -from [get_pins {u_chain*/scan_out[*]}]

@@ -557,15 +557,19 @@ top 19                    the top's ``ring_clk`` flops
 
 Within a chain the flops follow their leaf clock nets, and the leaves follow
 a serpentine order over the block in 10 um bands, so that neighbours in a
-chain mostly share a leaf buffer. No chain ends on the first stage of a
-synchronizer. ``build/LEVEL/scan_chains.tsv`` lists every chain in order.
+chain mostly share a leaf buffer. Every chain ends on a flop of the ungated
+register tree, whose clock arrives near the mean, because that flop drives
+``scan_out`` and is held to the port skew limit; no chain ends on the first
+stage of a synchronizer. ``build/LEVEL/scan_chains.tsv`` lists every chain in order.
 A chain of N flops delivers ``scan_in`` at ``scan_out`` after N shift clocks,
 inverted when N is odd.
 
 The clock tree is built from BUFx4, BUFx8 and BUFx12f buffers with sinks
 clustered by 16 within 20 um. The SRAM clock pins are taken off the net while
 the tree is built, because the tree builder would balance them apart from the
-registers, and are then connected to the register leaf nearest each pin.
+registers. Each is then driven by a BUFx4 of its own beside the pin, fed from
+the register leaf nearest the pin, so that the leaf's flops keep the clock
+slew limit of 60 ps.
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Hold is repaired at the SS and
 FF corners together with a margin of 15 ps, which leaves room for the few

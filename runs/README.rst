@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at the SS corner with
-5% derates and 30 ps uncertainty, placed with ideal clocks. Area is standard
+5% derates and 30 ps uncertainty: placed runs with ideal clocks, runs after
+the clock tree with propagated clocks and estimated wires, routed runs from
+the sign-off's extraction. Hold is the worst of SS and FF. Area is standard
 cell area without the SRAMs. Runs before routing have no overflow or DRC
 figure.
 
@@ -18,10 +20,13 @@ m02    pnc_top     mutants     n/a     n/a       n/a       n/a       n/a       n
 r03    pnc_chain   placement   +131.9  0         n/a       n/a       n/a       7,073     48,616 cells, 53.0% utilization
 r03    pnc_top     placement   +36.1   0         n/a       n/a       n/a       3,209     13,469 cells, gated estimates registered
 p01    pnc_chain   placement   n/a     n/a       n/a       n/a       n/a       n/a       4,410 repair buffers without supply
+r05    pnc_chain   clock tree  +17.9   0         +14.5     n/a       n/a       n/a       2,393 hold buffers, clock arrival 440 to 692 ps
+r06    pnc_chain   sign-off    +33.9   0         +5.4      0         0         7,279     routed; open: clock slew and port skew, IR drop 0.91%
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
-``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``.
+``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``, ``r05_clock_tree.rst``,
+``r06_partition_routed.rst``.
 
 The continuous-integration run of commit e949d08 took 22.5 minutes in a clean
 checkout with an empty HOME and ended with exit 0: partition mutants passed,

@@ -2,10 +2,14 @@
 include = "signoff/pnc_chain.limits.toml"
 design = "designs/pnc_chain.json"
 
+# The build folder, which a second build beside the first can replace (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/pnc_chain/1_synth.v"
-odb = "build/pnc_chain/6_final.odb"
-gds = "build/pnc_chain/6_final.gds"
+synth = "$build/pnc_chain/1_synth.v"
+odb = "$build/pnc_chain/6_final.odb"
+gds = "$build/pnc_chain/6_final.gds"
 
 # Partition port budgets: a register at every pin inside the top, 30 um away
 [[timing.port]]

@@ -2,10 +2,14 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.bumps.toml"]
 design = "designs/pnc_top.json"
 
+# The build folder, which a second build beside the first can replace (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/pnc_top/1_synth.v"
-odb = "build/pnc_top/6_final.odb"
-gds = "build/pnc_top/6_final.gds"
+synth = "$build/pnc_top/1_synth.v"
+odb = "$build/pnc_top/6_final.odb"
+gds = "$build/pnc_top/6_final.gds"
 
 # Scan ports: the ring chain at half the ring period, the others at the edge budgets
 [[timing.port]]
@@ -50,9 +54,9 @@ model = ["sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "pnc_chain"
-lef = "build/pnc_chain/pnc_chain.lef"
-gds = "build/pnc_chain/6_final.gds"
-lib = { slow = "build/pnc_chain/pnc_chain_SS.lib", typical = "build/pnc_chain/pnc_chain_TT.lib", fast = "build/pnc_chain/pnc_chain_FF.lib" }
+lef = "$build/pnc_chain/pnc_chain.lef"
+gds = "$build/pnc_chain/6_final.gds"
+lib = { slow = "$build/pnc_chain/pnc_chain_SS.lib", typical = "$build/pnc_chain/pnc_chain_TT.lib", fast = "$build/pnc_chain/pnc_chain_FF.lib" }
 
 [[mode]]
 name = "func"

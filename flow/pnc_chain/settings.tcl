@@ -38,6 +38,8 @@ set hold_margin 15
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Routing
+set congestion_iterations 50
+set global_route_options {}
 set routing_adjustment 0.25
 set fill_cells {}
 foreach flavor {R L SL} {

@@ -38,6 +38,10 @@ set hold_margin 15
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Routing
+# The central channel keeps about 100 global-routing overflows where the rail
+# vias under the M7 straps cross it; detailed routing clears them
+set congestion_iterations 50
+set global_route_options {-allow_congestion}
 set routing_adjustment 0.15
 set fill_cells {}
 foreach flavor {R L SL} {

@@ -14,3 +14,8 @@ save_stage 6_final
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_verilog -include_pwr_gnd $results/6_final_pg.v
+
+# Parasitics of the routed wires for hand-off; the platform has one set of
+# extraction rules for every corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef

@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route, leaving room on the lower layers for pin access
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_macro_extension 2
-global_route -congestion_iterations 50 -congestion_report_file $results/5_congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations {*}$global_route_options \
+  -congestion_report_file $results/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -23,7 +24,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $results/5_congestion_repair.rpt
+global_route -end_incremental {*}$global_route_options -congestion_report_file $results/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

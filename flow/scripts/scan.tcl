@@ -306,11 +306,11 @@ proc stitch_scan_chains {spec band file} {
       # would read as a scan path into it
       set last [expr {[llength $members] - 1}]
       set tail $last
-      while { $tail > 0 && $last - $tail < 400 && ([string match *stage1_q* [[lindex $members $tail] getName]] \
+      while { $tail > 0 && ([string match *stage1_q* [[lindex $members $tail] getName]] \
           || [behind_clock_gate [lindex $members $tail]]) } {
         incr tail -1
       }
-      if { $last - $tail >= 400 || [string match *stage1_q* [[lindex $members $tail] getName]] } {
+      if { [string match *stage1_q* [[lindex $members $tail] getName]] || [behind_clock_gate [lindex $members $tail]] } {
         utl::error FLW 745 "No ungated flop to end scan chain $chain on."
       }
       if { $tail != $last } {
