@@ -22,11 +22,16 @@ r03    pnc_top     placement   +36.1   0         n/a       n/a       n/a       3
 p01    pnc_chain   placement   n/a     n/a       n/a       n/a       n/a       n/a       4,410 repair buffers without supply
 r05    pnc_chain   clock tree  +17.9   0         +14.5     n/a       n/a       n/a       2,393 hold buffers, clock arrival 440 to 692 ps
 r06    pnc_chain   sign-off    +33.9   0         +5.4      0         0         7,279     routed; open: clock slew and port skew, IR drop 0.91%
+r07    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS; IR drop 0.20%, clock slew 46.6 ps
+r08    pnc_top     clock tree  -154    -3,812    +10.3     n/a       n/a       n/a       5,612 hold buffers; scan setup paths dropped after
+r08    pnc_top     global rt.  -2,080  n/a       -95.6     103       n/a       n/a       50 rounds, detours around the partitions; not routed
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
 ``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``, ``r05_clock_tree.rst``,
-``r06_partition_routed.rst``.
+``r06_partition_routed.rst``, ``r07_partition_signoff.rst``, ``r08_top_first_route.rst``;
+pictures ``pnc_chain_route.png`` (r07) and ``pnc_top_cts.png`` (r08, after the clock tree).
+``signoff.csv`` is the sign-off's own record of the partition's passing run.
 
 The continuous-integration run of commit e949d08 took 22.5 minutes in a clean
 checkout with an empty HOME and ended with exit 0: partition mutants passed,

@@ -54,5 +54,3 @@ other pins keep their slew; each scan chain ends on a flop of the ungated
 register tree; the M5 and M6 straps go from 5.4 to 2.7 um pitch. Setup repair
 now runs with the test controls held as in functional mode, and only hold
 repair with them free.
-
-.. image:: pnc_chain_route.png
