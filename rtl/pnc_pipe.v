@@ -18,6 +18,10 @@ module pnc_pipe #(
         for (s = 0; s < DEPTH; s = s + 1) begin : g_stage
             reg [WIDTH-1:0] stage_q;
 
+            // Keep every copy. The column repeaters and reset stages of the
+            // top are equal registers by design, and synthesis would merge
+            // them into one register that drives the whole die.
+            (* keep *)
             always @(posedge clock) begin
                 if (!rst_n) begin
                     stage_q <= {WIDTH{1'b0}};
