@@ -95,5 +95,6 @@ set_false_path -setup -from [concat $core_scan_inputs $ring_scan_input]
 set_false_path -setup -to [concat $core_scan_outputs $ring_scan_output]
 # Drop the paths into the partitions' scan inputs
 set_false_path -setup -to [get_pins {u_chain*/scan_in[*]}]
-# Drop the paths from the partitions' scan outputs
-set_false_path -setup -from [get_pins {u_chain*/scan_out[*]}]
+# Drop the paths from the partitions' scan outputs; a block's output pin is no
+# start point, so the paths are named through it
+set_false_path -setup -through [get_pins {u_chain*/scan_out[*]}]

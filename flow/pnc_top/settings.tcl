@@ -1,7 +1,11 @@
 # pnc_top stage settings
 
 # Views and constraints
-set chain_views build/pnc_chain
+if { [info exists ::env(RESULTS_DIR)] } {
+  set chain_views [file join [file dirname $::env(RESULTS_DIR)] pnc_chain]
+} else {
+  set chain_views build/pnc_chain
+}
 set macro_lefs [list $chain_views/pnc_chain.lef]
 proc macro_libraries {corner} {
   return [list $::chain_views/pnc_chain_$corner.lib]
@@ -43,6 +47,9 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 set congestion_iterations 50
 set global_route_options {-allow_congestion}
 set routing_adjustment 0.15
+# No blocked margin around the partitions: two gcells on each side took a
+# third of every 12 um channel and sent the channel nets round the partitions
+set macro_extension 0
 set fill_cells {}
 foreach flavor {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -7,7 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route, leaving room on the lower layers for pin access
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_macro_extension 2
+if { ![info exists macro_extension] } {
+  set macro_extension 2
+}
+set_macro_extension $macro_extension
 global_route -congestion_iterations $congestion_iterations {*}$global_route_options \
   -congestion_report_file $results/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
