@@ -489,7 +489,8 @@ choice nearest the plan of 24,000 cells. The partition is twice the plan
 because the solve unit holds the whole augmented matrix, the right-hand sides
 and the iteration state in registers with synchronous reset, and because the
 speed mapping without full-adder cells adds inverters around every adder. The
-top's own logic is 13,469 cells (r03) against the plan's 12,000.
+top's own logic is 14,109 cells from synthesis (run r11) against the plan's
+12,000, with one broadcast, phase and reset repeater per column kept apart.
 
 Floorplan
 ---------
@@ -535,6 +536,16 @@ which is 1.55 : 1. The rectangle is fixed with the RTL of the first routed
 run. The keep-out has a placement blockage and routing blockages on M1 to M4.
 The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry the
 top's supply mesh.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 164252c, the RTL of the first top that was
+routed in detail (run r11). The die is the rectangle from (0, 0) to
+(650.214, 420.120) um, 1.55 : 1, with the core 1.35 um inside it on every
+side, and the partition's die is 127.710 x 192.240 um. From here on an RTL
+change needs a reason from a report, a review or a failing test, and the
+die outline is held as a limit.
 
 Scan and clock tree
 -------------------

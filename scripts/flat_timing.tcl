@@ -202,7 +202,29 @@ if { $stage eq "routed" } {
     fail "cannot read report_parasitic_annotation: $text"
   }
   report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-  puts "flat_timing: $unannotated unannotated and $partial partially annotated drivers (limit $unannotated_limit together)"
+
+  # Leave out drivers whose output drives nothing, such as the clock tree's
+  # dummy loads, which have no net to extract
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set floating 0
+  foreach line [split $text \n] {
+    if { [string match "*partially*" $line] } {
+      break
+    }
+    if { ![regexp {^\s+(\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      fail "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+      incr floating
+    }
+  }
+  set unannotated [expr {$unannotated - $floating}]
+  puts "flat_timing: $unannotated unannotated and $partial partially annotated drivers (limit $unannotated_limit together), $floating drivers of no load left out"
   if { $unannotated + $partial > $unannotated_limit } {
     fail "[expr {$unannotated + $partial}] drivers lack parasitics, limit $unannotated_limit (see $out/annotation.rpt)"
   }

@@ -79,16 +79,10 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each raw reset enters only the two-stage synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan flops, and scan_en selects the chain over the raw reset"
-
 # Reset state of each domain, seen by the other
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_central_reset.*", "u_ring_reset.*"]
+from = ["u_central_reset.*", "ring_reset_n_reg"]
 reason = "the distributed reset of each domain reaches the other through a two-stage synchronizer"
 
 # Configuration handshake
@@ -110,10 +104,18 @@ reason = "the hold set never changes while a request is outstanding, and the cor
 # Sticky status flags and their clears
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status.flag_q*", "u_status.clear_acknowledge_q*"]
+from = ["u_status.g_flag[*].u_flag_sync.data_in_reg", "u_status.g_flag[*].u_clear_acknowledge_sync.data_in_reg"]
 reason = "each flag and each clear acknowledge crosses to ring_clk through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status.clear_request_q*"]
+from = ["u_status.g_flag[*].u_clear_request_sync.data_in_reg"]
 reason = "each clear request crosses to core_clk through a two-stage synchronizer"
+
+# Scan inputs of the top row's partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chain*.scan_in"]
+modes = ["func"]
+reason = "scan_in[0] to scan_in[15] reach only the first flop of a partition chain, on its SI pin; in func scan_en is 0, so SE selects D, and the shift mode times these paths at 10 ns"
