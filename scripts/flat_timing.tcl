@@ -201,11 +201,13 @@ if { $stage eq "routed" } {
        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
     fail "cannot read report_parasitic_annotation: $text"
   }
-  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set report [open $out/annotation.rpt w]
+  puts $report $text
+  close $report
 
   # Leave out drivers whose output drives nothing, such as the clock tree's
   # dummy loads, which have no net to extract
-  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set floating 0
   foreach line [split $text \n] {
     if { [string match "*partially*" $line] } {
