@@ -25,12 +25,17 @@ r06    pnc_chain   sign-off    +33.9   0         +5.4      0         0         7
 r07    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS; IR drop 0.20%, clock slew 46.6 ps
 r08    pnc_top     clock tree  -154    -3,812    +10.3     n/a       n/a       n/a       5,612 hold buffers; scan setup paths dropped after
 r08    pnc_top     global rt.  -2,080  n/a       -95.6     103       n/a       n/a       50 rounds, detours around the partitions; not routed
+r09    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS again from the repository, figures equal r07
+r10    pnc_top     global rt.  -210    -11,566   n/a       899       n/a       n/a       probe: no macro extension, 15 rounds; was -2,602 with 2
+r11    pnc_top     sign-off    -195    -4,109    -4.9      0         55,017    3,860     routed, GDS, SIGNOFF FAIL; IR 3.60%, port skew 94 ps
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
 ``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``, ``r05_clock_tree.rst``,
-``r06_partition_routed.rst``, ``r07_partition_signoff.rst``, ``r08_top_first_route.rst``;
-pictures ``pnc_chain_route.png`` (r07) and ``pnc_top_cts.png`` (r08, after the clock tree).
+``r06_partition_routed.rst``, ``r07_partition_signoff.rst``, ``r08_top_first_route.rst``,
+``r09_partition_rebuilt.rst``, ``r10_top_channels.rst``, ``r11_top_routed.rst``;
+pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree) and
+``pnc_top_route.png`` (r11, routed and filled, partitions as their abstracts).
 ``signoff.csv`` is the sign-off's own record of the partition's passing run.
 
 The continuous-integration run of commit e949d08 took 22.5 minutes in a clean

@@ -13,28 +13,29 @@ routing and GDS are the project's own Tcl stages.
 
 The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
-them, the supply straps over everything. The top after its clock tree is in
-`runs/pnc_top_cts.png`.
+them, the supply straps over everything. The routed top of run r11 is in
+`runs/pnc_top_route.png`.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not routed.
+The design is **not signed off**: the partition is, the top is not.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r07): routed with 0
-router violations, DRC and LVS clean, setup +9.9 ps and hold +3.1 ps, static
-drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps, and its scan chains flush
-on the final netlist.
+The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r07 on commit
+8d52a0e, repeated with equal figures in run r09 on commit 164252c): 0 router
+violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps, static drop 0.20%,
+clock slew 46.6 ps, port skew 49.7 ps; its scan chains flush on the final
+netlist.
 
-The top, `pnc_top`, is placed and has its clock tree (run r08), on the
-partition views of the run before (r06). Global routing leaves 103 overflows
-after 50 rounds, because every horizontal net must stay in the 12 um channels
-(only M7, which is vertical, is free over a partition), and the detours read
--2,080 ps of setup on global-route parasitics. Detailed routing, the top's
-GDS and its sign-off run, flat timing and the top's scan flush on a final
-netlist have not run. Every open item is in `signoff/pending` with its figure.
-
-Both levels' benches, mutant checks and coverage pass in continuous
-integration.
+The top, `pnc_top`, is routed with 0 router violations and streamed to GDS
+(run r11: RTL of commit 164252c, stages of commit 8c81460). Its full sign-off
+run gives SIGNOFF FAIL. Bench, mutants, coverage, equivalence, gate-level
+simulation, LVS, routing and placement pass; open are setup -195.1 ps at SS,
+hold -4.9 ps at FF, static drop 3.60%, 55,017 V6 spacing markers in the top's
+M6 to M7 via arrays, port skew 94.2 ps, 239 slew misses and the crossing
+entries (renamed since, not yet in a full run). The top's 20 scan chains flush
+on its final netlist, and flat timing runs and fails (-282.5 ps setup, -64.7 ps
+hold). Every open item is in `signoff/pending` with its figure. The RTL is
+frozen at commit 164252c with the die 650.214 x 420.120 um.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,10 +49,12 @@ integration.
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
-| die rectangle | about 1.6 : 1 | 650.2 x 420.1 um, 1.55 : 1 | r08 floorplan |
-| top setup and hold | met | -154 ps and +10.3 ps after the clock tree; not routed | r08 |
-| top channels | at most 12 um | widest 11.90 um (check_floorplan on the top after its clock tree) | r08 |
-| SLVT share | at most 32% | partition 9.2% (final netlist); top 4.0%, in all 9.0% (top's clock-tree netlist) | r07, r08 |
+| die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
+| top setup and hold, routed, extracted | met | -195.1 ps at SS, -4.9 ps at FF | r11, commit 8c81460 |
+| top static IR drop | at most 2.5% (its share of 3%) | 3.60% VDD, 3.17% VSS (estimate, typical SRAM model) | r11 |
+| top DRC | clean | 55,017 V6 spacing markers | r11 |
+| top channels | at most 12 um | widest 11.90 um (check_floorplan on the top after its clock tree) | r11 |
+| SLVT share | at most 32% | partition 9.2%, top 4.4%, in all 8.9% (final netlists) | r09, r11 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
@@ -60,7 +63,8 @@ Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off run r07 (RTL of commit c3e8086,
 stages of commit 8d52a0e); its gate-level runs pass there. The top's are from
-its stages (run r08) on estimated and global-route wires.
+its sign-off run r11 (RTL of commit 164252c, stages of commit 8c81460), on
+extracted wires.
 
 ## Tools
 
