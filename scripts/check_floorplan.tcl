@@ -196,8 +196,13 @@ if { ![file exists $chain_odb] } {
   verdict [expr {abs($value - $utilization_target) <= $utilization_tolerance}] \
     [format "pnc_chain: utilization %.1f%%, target %.0f%% +-%.0f" [expr {100 * $value}] \
       [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-  verdict [expr {abs([set ${settings}::utilization] - $utilization_target) < 1e-6}] \
-    "pnc_chain: flow sizes the core for [set ${settings}::utilization]"
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [expr {[$die dx] / double($dbu)}]
+  set die_height [expr {[$die dy] / double($dbu)}]
+  verdict [expr {abs($die_width - 127.710) < 1e-3 && abs($die_height - 192.240) < 1e-3 \
+      && abs([set ${settings}::die_width] - 127.710) < 1e-6 && abs([set ${settings}::die_height] - 192.240) < 1e-6}] \
+    [format "pnc_chain: die %.3f x %.3f um, frozen 127.710 x 192.240" $die_width $die_height]
 
   # SRAM columns against the north edge: lower sideband MY, upper R0, bank 0 above bank 1
   set wrong {}
@@ -253,6 +258,13 @@ if { [file exists $top_odb] } {
   set size [expr {round($keepout_size * [$block getDbUnitsPerMicron])}]
   set keepout [list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]]
   lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+
+  # Die frozen with the RTL
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {[$die dx] / double($dbu)}]
+  set die_height [expr {[$die dy] / double($dbu)}]
+  verdict [expr {abs($die_width - 650.214) < 1e-3 && abs($die_height - 420.120) < 1e-3}] \
+    [format "pnc_top: die %.3f x %.3f um, frozen 650.214 x 420.120" $die_width $die_height]
 
   # Nothing placed in the keep-out
   set inside {}

@@ -32,3 +32,8 @@ min = 6
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 8920
+
+# Outline fixed at RTL freeze: 127.710 x 192.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 24552

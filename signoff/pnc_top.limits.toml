@@ -70,3 +70,14 @@ max = 11
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 8920
+
+# Outline fixed at RTL freeze: 650.214 x 420.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 273170
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.5
+max = 1.7

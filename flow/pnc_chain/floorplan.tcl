@@ -7,9 +7,7 @@ set block [ord::get_db_block]
 # Swap in scan flops before sizing, so that the core counts them
 swap_scan_flops scan_en
 
-# Size the core from cell and macro area
-# The target holds for the placed block, so the synthesized cell area is
-# scaled by the growth that taps, port buffers and repair were measured to add.
+# Take the die frozen with the RTL, and check that the SRAM columns fit
 lassign [instance_areas] cell_area macro_area
 set macros {}
 foreach inst [$block getInsts] {
@@ -24,28 +22,14 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set site [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p5t]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-
-# Choose the width that gives the top its 1.6:1 die
-# The top's die is 5 channels and 4 partitions wide plus the keep-out
-# column, and 3 channels and 2 partitions high, so for a partition of area A
-# and width W: 5c + 4W + k = r (3c + 2A / W), a quadratic in W.
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
-set linear [expr {5 * $top_channel + $top_keepout - 3 * $top_aspect * $top_channel}]
-set width [expr {(-$linear + sqrt($linear ** 2 + 32 * $top_aspect * $core_area)) / 8}]
-set core_width [expr {$width - 2 * $core_margin}]
-
-# Leave room at least for four SRAM columns, two SRAM channels and the gap between the halves
-set core_width [expr {max($core_width, 4 * $sram_width + 2 * $sram_channel + $half_gap)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {max($core_height, 2 * $sram_height + 20.0)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 720 [format "Cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %.1f%% now, %.1f%% when placed." \
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if { $core_width < 4 * $sram_width + 2 * $sram_channel + $half_gap || $core_height < 2 * $sram_height + 20.0 } {
+  utl::error FLW 721 [format "Core %.3f x %.3f um holds no four SRAM columns with their channels." $core_width $core_height]
+}
+utl::info FLW 720 [format "Cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %.1f%% utilization." \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {100.0 * ($cell_area * $placement_growth + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

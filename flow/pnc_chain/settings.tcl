@@ -8,17 +8,14 @@ proc macro_libraries {corner} {
 set func_sdc constraints/pnc_chain.func.sdc
 
 # Floorplan
-set utilization 0.54
-set placement_growth 1.03
+# The die frozen with the RTL; the specification derives it for 54%
+# utilization and the top's 1.6:1 rectangle
+set die_width 127.710
+set die_height 192.240
 set core_margin 1.35
 set sram_channel 12.0
 set half_gap 12.0
 set macro_halo 2.0
-
-# The top's rectangle, which sets the partition's width
-set top_aspect 1.6
-set top_channel 12.0
-set top_keepout 80.0
 
 # Placement
 set scan_chains {core_clk {0 1 2 3}}

@@ -8,8 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Size the die from the partition: two rows of four with channels between and
-# around them, and the keep-out column to the east
+# Find the partitions: two rows of four with channels between and around
+# them, and the keep-out column to the east
 set chains {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "pnc_chain" } {
@@ -40,11 +40,16 @@ foreach column {0 1 2 3} {
 set bottom_y [expr {$core_margin + [snap [expr {$step - $core_margin}] $row_height]}]
 set top_y [expr {$core_margin + [snap [expr {$bottom_y + $chain_height + $step - $core_margin}] $row_height]}]
 
-# Close the die a channel past the top row, and the keep-out column past the last column
-set core_width [snap [expr {[lindex $column_x 3] + $chain_width + $step + $keepout - 2 * $core_margin}] $site_width]
-set core_height [snap [expr {$top_y + $chain_height + $step - 2 * $core_margin}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Take the die frozen with the RTL; it must still close a channel past the
+# top row, and the keep-out column past the last column
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set needed_width [expr {[snap [expr {[lindex $column_x 3] + $chain_width + $step + $keepout - 2 * $core_margin}] $site_width] + 2 * $core_margin}]
+set needed_height [expr {[snap [expr {$top_y + $chain_height + $step - 2 * $core_margin}] $row_height] + 2 * $core_margin}]
+if { $needed_width > $die_width + 1e-6 || $needed_height > $die_height + 1e-6 } {
+  utl::error FLW 744 [format "Partitions of %.3f x %.3f um need a die of %.3f x %.3f um, over the frozen %.3f x %.3f um." \
+    $chain_width $chain_height $needed_width $needed_height $die_width $die_height]
+}
 utl::info FLW 741 [format "Partition %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)." \
   $chain_width $chain_height $die_width $die_height [expr {$die_width / $die_height}]]
 

@@ -19,6 +19,10 @@ proc level_rc {} {
 }
 
 # Floorplan
+# The die frozen with the RTL, derived in the specification from the
+# partition, the channels and the keep-out column
+set die_width 650.214
+set die_height 420.120
 set channel 12.0
 set keepout 80.0
 set core_margin 1.35
