@@ -31,6 +31,7 @@ set partition_halo 1.0
 # Placement
 set scan_chains {core_clk {16 17 18} ring_clk {19}}
 set scan_band 10.0
+set scan_avoid_blocks 1
 set place_density 0.50
 set routing_layers M1-M7
 set signal_layers M2-M7

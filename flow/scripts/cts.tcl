@@ -113,8 +113,21 @@ foreach pair $macro_clocks {
 }
 utl::info FLW 752 "Connected [llength $macro_clocks] macro clock pins to register leaves through buffers."
 
-# Stitch the scan chains along the leaf clock nets
-stitch_scan_chains $scan_chains $scan_band $results/scan_chains.tsv
+# Stitch the scan chains along the leaf clock nets, at the top in a path
+# that stays in the channels instead of crossing a row of partitions
+set scan_boxes {}
+if { [info exists scan_avoid_blocks] && $scan_avoid_blocks } {
+  set inset [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend scan_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  utl::info FLW 753 "Scan chains kept off [llength $scan_boxes] blocks."
+}
+stitch_scan_chains $scan_chains $scan_band $results/scan_chains.tsv $scan_boxes
 
 # Legalize the tree buffers
 estimate_parasitics -placement

@@ -238,10 +238,158 @@ proc clock_net_location {block net_name flop} {
   return [$flop getLocation]
 }
 
+# Whether the segment between two points passes through a box's interior
+proc crosses_box {x1 y1 x2 y2 box} {
+  lassign $box left bottom right top
+  set low 0.0
+  set high 1.0
+  foreach {delta distance} [list [expr {$x1 - $x2}] [expr {$x1 - $left}] \
+      [expr {$x2 - $x1}] [expr {$right - $x1}] \
+      [expr {$y1 - $y2}] [expr {$y1 - $bottom}] \
+      [expr {$y2 - $y1}] [expr {$top - $y1}]] {
+    if { $delta == 0 } {
+      if { $distance <= 0 } {
+        return 0
+      }
+      continue
+    }
+    set ratio [expr {double($distance) / $delta}]
+    if { $delta < 0 } {
+      set low [expr {max($low, $ratio)}]
+    } else {
+      set high [expr {min($high, $ratio)}]
+    }
+    if { $low >= $high } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Order items {x y payload} as a path from start or the south-west, each step to the
+# nearest item whose hop crosses none of the boxes, or to the nearest of all
+# where every hop would cross one
+proc tour_order {items boxes {start {}}} {
+  if { [llength $start] == 0 } {
+    set start [lindex [lsort -real -index 0 [lmap item $items {
+      list [expr {[lindex $item 0] + [lindex $item 1]}] $item
+    }]] 0 1]
+  }
+  set current $start
+  set ordered [list $current]
+  set left [lsearch -all -inline -not -exact $items $start]
+  while { [llength $left] > 0 } {
+    lassign $current x y
+    set best -1
+    set best_distance 0
+    set best_free -1
+    set best_free_distance 0
+    set index 0
+    foreach item $left {
+      lassign $item ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      if { $best_free < 0 || $distance < $best_free_distance } {
+        set crossing 0
+        foreach box $boxes {
+          if { [crosses_box $x $y $ix $iy $box] } {
+            set crossing 1
+            break
+          }
+        }
+        if { !$crossing } {
+          set best_free $index
+          set best_free_distance $distance
+        }
+      }
+      incr index
+    }
+    if { $best_free >= 0 } {
+      set best $best_free
+    }
+    set current [lindex $left $best]
+    lappend ordered $current
+    set left [lreplace $left $best $best]
+  }
+  if { [llength $boxes] > 0 } {
+    set ordered [uncross_order $ordered $boxes]
+  }
+  return $ordered
+}
+
+# Whether the hop between two items crosses a box
+proc hop_crosses {from to boxes} {
+  foreach box $boxes {
+    if { [crosses_box [lindex $from 0] [lindex $from 1] [lindex $to 0] [lindex $to 1] $box] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hop_length {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Remove the hops that cross a box where reversing a stretch of the path
+# gives two hops that cross none, taking the reversal that adds least length
+proc uncross_order {ordered boxes} {
+  set count [llength $ordered]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $ordered $i]
+      set b [lindex $ordered [expr {$i + 1}]]
+      if { ![hop_crosses $a $b $boxes] } {
+        continue
+      }
+      set best -1
+      set best_cost 0
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        set c [lindex $ordered $j]
+        if { [hop_crosses $a $c $boxes] } {
+          continue
+        }
+        set cost [expr {[hop_length $a $c] - [hop_length $a $b]}]
+        if { $j + 1 < $count } {
+          set d [lindex $ordered [expr {$j + 1}]]
+          if { [hop_crosses $b $d $boxes] } {
+            continue
+          }
+          set cost [expr {$cost + [hop_length $b $d] - [hop_length $c $d]}]
+        }
+        if { $best < 0 || $cost < $best_cost } {
+          set best $j
+          set best_cost $cost
+        }
+      }
+      if { $best >= 0 } {
+        set stretch [lreverse [lrange $ordered [expr {$i + 1}] $best]]
+        set ordered [lreplace $ordered [expr {$i + 1}] $best {*}$stretch]
+        set changed 1
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  return $ordered
+}
+
+# Names in dictionary order
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 # Stitch the scan flops of each clock into the listed chains, in a serpentine
 # order over the block, and write the chains beside the database.
 # spec is a list of clock port and chain numbers, for example {core_clk {0 1 2 3}}.
-proc stitch_scan_chains {spec band file} {
+# With boxes (left bottom right top, in database units), the leaf clock nets
+# are taken in a path whose hops avoid crossing them instead.
+proc stitch_scan_chains {spec band file {boxes {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -287,8 +435,33 @@ proc stitch_scan_chains {spec band file} {
       lappend keyed_groups [list $row $along $sorted]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
-      lappend ordered {*}[lindex $item 2]
+    if { [llength $boxes] == 0 } {
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+        lappend ordered {*}[lindex $item 2]
+      }
+    } else {
+      # Visit the leaves by a path that stays in the channels, and the flops
+      # of each leaf from the one nearest to where the chain stands
+      set leaves {}
+      foreach net_name [lsort [dict keys $groups]] {
+        set members [dict get $groups $net_name]
+        lassign [clock_net_location $block $net_name [lindex $members 0]] x y
+        lappend leaves [list $x $y $members]
+      }
+      set position {0 0}
+      foreach leaf [tour_order $leaves $boxes] {
+        set leaf_flops {}
+        foreach inst [lsort -command compare_names [lindex $leaf 2]] {
+          lappend leaf_flops [list {*}[$inst getLocation] $inst]
+        }
+        set start_flop [lindex [lsort -integer -index 0 [lmap flop $leaf_flops {
+          list [expr {abs([lindex $flop 0] - [lindex $position 0]) + abs([lindex $flop 1] - [lindex $position 1])}] $flop
+        }]] 0 1]
+        foreach flop [tour_order $leaf_flops {} $start_flop] {
+          lappend ordered [lindex $flop 2]
+          set position [lrange $flop 0 1]
+        }
+      }
     }
 
     # Cut the order into chains of equal length
@@ -322,7 +495,29 @@ proc stitch_scan_chains {spec band file} {
       # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
       set previous [port_input_net $block "scan_in\[$chain\]"]
       set position 0
+      set longest 0.0
+      set longest_at ""
+      set crossing_hops 0
+      set last_location {}
       foreach inst $members {
+        set location [$inst getLocation]
+        if { [llength $last_location] == 2 } {
+          foreach box $boxes {
+            if { [crosses_box {*}$last_location {*}$location $box] } {
+              incr crossing_hops
+              break
+            }
+          }
+          set hop [expr {(abs([lindex $location 0] - [lindex $last_location 0]) \
+            + abs([lindex $location 1] - [lindex $last_location 1])) / double($dbu)}]
+          if { $hop > $longest } {
+            set longest $hop
+            set longest_at [format "(%.1f, %.1f) to (%.1f, %.1f)" \
+              [expr {[lindex $last_location 0] / double($dbu)}] [expr {[lindex $last_location 1] / double($dbu)}] \
+              [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+          }
+        }
+        set last_location $location
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
@@ -337,7 +532,7 @@ proc stitch_scan_chains {spec band file} {
       if { $old != "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0 } {
         odb::dbNet_destroy $old
       }
-      utl::info FLW 744 "Scan chain $chain on $clock: [llength $members] flops."
+      utl::info FLW 744 [format "Scan chain %s on %s: %d flops, longest hop %.1f um %s, %d hops across a block." $chain $clock [llength $members] $longest $longest_at $crossing_hops]
       set start $end
       incr index
     }
