@@ -173,7 +173,8 @@ $(TOP)/3_place_timing.rpt: $(TOP)/3_place.odb flow/scripts/report.tcl
 	$(call openroad_stage,pnc_top,flow/scripts/report.tcl,3_place_timing)
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/balance_ports.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_branches.tcl flow/scripts/balance_ports.tcl \
+	  flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain_FF.latency
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call openroad_stage,pnc_top,flow/scripts/cts.tcl,4_cts)

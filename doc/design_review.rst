@@ -147,3 +147,91 @@ Second review
      - A symbol short or dropped in any chain is skipped in all eight, frees
        its half and counts as finished.
      - top bench, short symbol in one chain
+
+Clock distribution review
+-------------------------
+
+The top's clock distribution (the partition trunk and the delayed register
+tree, in the specification's "Clock distribution") changed the clock
+architecture, so it was reviewed on the same terms before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - One buffer at the centre drove both 139.6 um arms. On M5 an arm is
+       about 2.6 kOhm and 24 fF, which gives about 69 ps of slew at the
+       branch buffer, over the 60 ps clock slew limit.
+     - high
+     - Every run of the trunk is buffered at least every 60 um, the same on
+       both sides: three stages per arm and two per column branch.
+     - sign-off clock slew of the top
+   * - CK-2
+     - Given an explicit list of nets, the tree builder roots every gated
+       clock on its own and does not balance it against the ungated
+       registers, so gated registers arrive one clock gate and one subtree
+       late.
+     - high
+     - The riser and the register root are built before the tree, the tree
+       builder runs on the whole clock and finds the gated registers itself,
+       and the partition branches are built after it.
+     - top clock-tree stage: skew and latency report
+   * - CK-3
+     - The boundary skew budget of 110 ps left out OCV on both uncommon
+       paths: 58.5 ps at SS and about 29 ps at FF. Hold across the boundary
+       at FF has no room for it, so port paths need hold buffers.
+     - medium
+     - The OCV figures are stated in the budget, and the hold buffers on port
+       paths are the figure that the runs report.
+     - flat timing at FF, hold buffer count
+   * - CK-4
+     - One count of delay stages serves two corners and compares an estimate
+       of the top's wires with a routed figure for the partition, which
+       leaves a residual at FF and a different one after routing.
+     - medium
+     - The count is chosen at SS on the top's estimate; the FF residual and
+       the routed residual are read from the flat timing run.
+     - flat timing at SS and FF
+   * - CK-5
+     - A partition scan chain that starts on a gated flop far from the mean
+       would fail hold in shift from the chain before it and the port skew
+       limit at ``scan_in``.
+     - medium
+     - No change. The partition's sign-off run holds ``scan_in`` to the port
+       skew limit and passed; hold in shift is repaired with the test
+       controls free.
+     - partition sign-off (port skew); scan flush
+   * - CK-6
+     - Chain neighbours on leaves with different clock arrival need hold
+       buffers in shift, which a repair in functional mode alone would not
+       add.
+     - medium
+     - No change. Hold is repaired with the test controls free, which
+       includes the shift paths.
+     - sign-off hold in shift mode
+   * - CK-7
+     - Each SRAM's clock arrives one BUFx4 after its leaf, which costs the
+       read path about 20 ps.
+     - low
+     - No change for this release. The partition's sign-off setup slack
+       includes it.
+     - partition sign-off setup
+   * - CK-8
+     - The top's 15 ps hold margin adds buffers on every top path although
+       it is meant for paths inside the partitions.
+     - low
+     - No change until flat timing at FF shows what margin the boundary
+       needs.
+     - flat timing at FF
+   * - CK-9
+     - The floorplan figures (650.8 x 420.5 um, 12 um channels) did not match
+       the frozen die (650.214 x 420.120 um, 11.875 and 11.88 um channels).
+     - low
+     - The specification gives the frozen figures and how they follow.
+     - ``check_floorplan`` (die and channels)

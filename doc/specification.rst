@@ -511,12 +511,12 @@ gives
 
     5 x 12 + 4 W + 80 = 1.6 (3 x 12 + 2 A / W)
 
-whose positive root is W = 128 um. The floorplan stage solves this from the
-synthesized area, snaps the core to the site and row grid, and never makes
-it narrower than the SRAM block (four 16.72 um columns, the 12 um channel
-inside each half and 12 um between the halves, 103 um). For the RTL of the
-first routed run the core is 125.0 x 189.5 um and the die, with 1.35 um
-margins, 127.7 x 192.2 um. The SRAMs stand at the north
+whose positive root is W = 128 um. Snapped to the site and row grid, with
+1.35 um margins, this gave the die of 127.710 x 192.240 um (core 125.010 x
+189.540 um) that was frozen with the RTL. The floorplan stage now takes that
+die as a fixed figure, so that an RTL change cannot move it, and stops if
+the SRAM block (four 16.72 um columns, the 12 um channel inside each half
+and 12 um between the halves, 103 um) no longer fits. The SRAMs stand at the north
 edge as four columns of two (bank 0 above bank 1), one column per sideband and
 half; the two columns of a half face each other across their 12 um channel,
 the left one mirrored (MY), so all address and data pins face the channel.
@@ -535,8 +535,12 @@ partitions of 127.7 x 192.2 um this gives a die of
 
     5 x 12 + 4 x 127.7 + 80 = 650.8 um wide and 3 x 12 + 2 x 192.2 = 420.5 um high
 
-which is 1.55 : 1. The rectangle is fixed with the RTL of the first routed
-run. The keep-out has a placement blockage and routing blockages on M1 to M4.
+which is 1.55 : 1. The stage lays the columns and rows on the site grid
+from the south-west and rounds every step down, so the channels come out at
+11.875 um (vertical) and 11.88 um (horizontal) and the die at 650.214 x
+420.120 um. That rectangle is fixed with the RTL of the first routed run,
+and the floorplan stage takes it as a fixed figure and stops if the
+partitions no longer fit in it. The keep-out has a placement blockage and routing blockages on M1 to M4.
 The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry the
 top's supply mesh.
 
@@ -560,6 +564,91 @@ commit   change                                              reason
                                                              reset register to
                                                              ``eq_data[1]``
 =======  ==================================================  ==========================
+
+Clock distribution
+------------------
+
+The core clock reaches three kinds of sink with very different depths
+behind them. Each partition's ``core_clk`` pin feeds a tree inside the
+partition whose registers see their clock, on average, about 505 ps after
+the pin at SS (its clock gates and SRAM clocks spread it from 211 to 758 ps).
+The top's own registers sit in the channels and edge strips, up to 285 um
+west and 365 um east of the centre of the pin pairs. Paths cross between the two in both directions,
+so a top register and the partition register at the other end of a path
+must see nearly the same clock.
+
+The budget is kept in three figures per corner:
+
+=====================================  ===========  ===================================
+figure                                 SS budget    kept by
+=====================================  ===========  ===================================
+port to partition pins, each           T_pin        the trunk, equal for all eight pins
+partition pin to its registers, mean   L_part       the partition's tree (its views
+                                                    carry it as a number)
+port to the top's registers, mean      T_pin +      the register tree and its delay
+                                       L_part       stages
+=====================================  ===========  ===================================
+
+The skew allowed across the boundary is the sum of what each side allows at
+its ports, 50 ps each (5% of the period, the port skew limit), plus the
+matching step of the register delay, half a BUFx4 stage (about 10 ps), so
+110 ps at SS. On top of that skew, each side's uncommon clock path (the
+partition's 505 ps and the top's branch and register tree, about 585 ps in
+all) carries 5% of early and late OCV, 58.5 ps at SS and about 29 ps at FF.
+Setup across the boundary can spare that, since the port paths are short.
+Hold at FF cannot spare all of it, and hold repair buffers what is left, so
+the count of hold buffers on port paths is the figure to watch. At FF the
+partition's tree and the top's delay stages scale differently, and what is
+left over adds to the skew. The delay stages are counted at SS, and the FF
+residual is read from the flat timing run.
+
+Distribution at the top. All eight partition clock pins sit on the partitions'
+south edges, which both rows turn to the central channel, so the pins lie in
+four pairs along that channel, 12 um apart across it, one pair per column.
+``core_clk`` enters on the south edge under the middle vertical channel. The
+flow builds the trunk itself, from BUFx12f buffers, before the tree builder
+runs:
+
+* a riser from the port up the middle channel to the centre of the pin
+  pairs, with a buffer at the port, one at least every 60 um and one at the
+  centre;
+* two arms along the central channel, each to the middle of two columns,
+  then one branch per column to its two pins, each run buffered at least
+  every 60 um, so that no stage drives more than 60 um of wire.
+
+Every pin sees the same number of stages and the same wire (139.6 um in
+three stages, then 69.8 um in two, then 6 um), so the pins differ only by
+placement legalization and local routing. The riser is common to every sink
+of the core clock.
+
+The tree builder must balance the top's gated registers against the ungated
+ones, which it does only when it finds the clock network itself, not from a
+given list of nets. So the riser and the register root are built before the
+tree, the tree builder then runs on the whole clock as usual and finds the
+registers behind the root, and the arms and branches to the partition pins
+are built after the tree, out of its sight. The trunk's buffers and nets are
+then marked so that no repair step resizes or rebuffers them.
+
+The top's registers hang on a root buffer at the centre, fed from the end of
+the riser. After the tree, delay stages (BUFx4, one at a time) are added
+between the centre and the register root until the top's mean register
+arrival reaches the mean arrival at the partition pins plus the partition's
+mean register latency, and the count that comes nearer is kept. The
+partition's latency is written beside its timing views, from the routed
+partition at each corner. Port registers are then brought to the top's mean
+(the port balance step), as before.
+
+The partitions' own insertion could be lowered by taking the clock gates and
+the SRAM clock buffers closer to the root of their tree, and by fewer, larger
+tree buffers. That changes the partition's tree and its sign-off run, and it
+lowers the OCV that both sides see on their uncommon clock path (5% of about
+500 ps each). It is not done for this release.
+
+Before the trunk (run r12's tree, repeated on the views of this release's
+partition at its clock tree), the tree builder took the partition pins and
+the top's registers in one tree: the pins arrived between 199 and 355 ps at
+SS, the top's registers at 955 ps on average, and hold repair then inserted
+6,918 buffers.
 
 Scan and clock tree
 -------------------

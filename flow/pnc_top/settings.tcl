@@ -38,6 +38,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock tree
+# The partitions hang on a balanced trunk from the port up the middle channel
+# and along the central channel; the tree builder takes the registers, whose
+# root is then delayed to the partitions' mean register arrival
+set clock_trunk_port core_clk
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_trunk_step 60.0
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_corner FF
+set clock_delay_limit 30
 set macro_clock_pins {}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

@@ -32,6 +32,11 @@ set cts_options {}
 if { [info exists clock_unbalance_ratio] } {
   lappend cts_options -clustering_unbalance_ratio $clock_unbalance_ratio
 }
+# Rise to the partitions' trunk where the level has one, and leave the tree
+# builder the registers
+if { [info exists clock_trunk_port] } {
+  source flow/scripts/clock_trunk.tcl
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$cts_options
@@ -139,6 +144,12 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Branch the trunk to the partitions, and delay the register tree to the
+# partitions' registers
+if { [info exists clock_trunk_port] } {
+  source flow/scripts/clock_branches.tcl
+}
 
 # Bring the port registers to one clock arrival, for the port skew limit
 if { [info exists balanced_ports] } {
