@@ -12,8 +12,17 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
-repair_design -verbose
+# Repair slew, capacitance and fanout, with the test controls free where
+# the level asks for it, so that the scan enable's buffers are placed here
+# rather than added after global routing
+if { [info exists repair_design_free] && $repair_design_free } {
+  read_constraints free
+  estimate_parasitics -placement
+  repair_design -verbose
+  read_constraints
+} else {
+  repair_design -verbose
+}
 estimate_parasitics -placement
 
 # Legalize

@@ -44,6 +44,13 @@ report_worst_slack -min
 report_tns
 save_stage 5_1_grt
 
+# Timing in functional mode with the test controls held, as sign-off reads it
+read_constraints
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -fields {slew cap input_pins} -format full_clock_expanded
+
 # Detailed route
 detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $results/5_antennas.rpt
