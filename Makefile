@@ -28,13 +28,13 @@ TOP := $(BUILD)/pnc_top
 COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
 
 .PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain \
-        synth-top floorplan-top place-top report-top cts-top route-top final-top bumps check flat-timing slvt-share scan-shift four-state check-withdrawn check-floorplan \
+        synth-top floorplan-top place-top report-top cts-top route-top eco-top final-top bumps check flat-timing slvt-share scan-shift four-state four-state-netlist check-withdrawn check-floorplan \
         early signoff clean-chain clean-top FORCE
 
 help:
 	@echo "targets: platform designs"
 	@echo "         synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain"
-	@echo "         synth-top floorplan-top place-top report-top cts-top route-top final-top"
+	@echo "         synth-top floorplan-top place-top report-top cts-top route-top eco-top final-top"
 	@echo "         check check-withdrawn check-floorplan early signoff clean-chain clean-top"
 
 # Technology set-up
@@ -185,12 +185,27 @@ $(TOP)/5_route.sum: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call openroad_stage,pnc_top,flow/scripts/route.tcl,5_route)
 
-$(TOP)/6_final.sum: $(TOP)/5_route.odb $(CHAIN)/6_final.gds FORCE
+# ECO on the routed top, timed with the parasitics of its last sign-off run;
+# with TOP_ECO=1 the final stage takes the ECO's database
+TOP_ECO ?= 0
+ECO_SPEF ?= $(BUILD)/signoff/pnc_top/parasitics
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_2_eco.odb,$(TOP)/5_route.odb)
+
+$(TOP)/5_2_eco.sum: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	  $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef
+
+$(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
+	$(call openroad_stage,pnc_top,flow/scripts/eco.tcl,5_2_eco,ECO_SPEF=$(ECO_SPEF))
+
+eco-top: $(TOP)/5_2_eco.odb
+
+$(TOP)/6_final.sum: $(TOP_ROUTED) $(CHAIN)/6_final.gds FORCE
 	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL) \
 	  $(CHAIN)/6_final.gds
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
-	$(call openroad_stage,pnc_top,flow/scripts/final.tcl,6_final)
+	$(call openroad_stage,pnc_top,flow/scripts/final.tcl,6_final,FINAL_SOURCE=$(basename $(notdir $(TOP_ROUTED))))
 	MACRO_LEFS="$(CURDIR)/$(CHAIN)/pnc_chain.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
 	  MACRO_GDS="$(CURDIR)/$(CHAIN)/6_final.gds" flow/scripts/gds.sh pnc_top $(TOP) $(PLATFORM_DIR) \
 	  2>&1 | tee $(TOP)/logs/6_gds.log
@@ -231,18 +246,27 @@ four-state:
 	tests/four_state/run.py pnc_chain --out $(BUILD)/four_state/pnc_chain_rtl
 	tests/four_state/run.py pnc_top --out $(BUILD)/four_state/pnc_top_rtl
 
+# Four-state simulation of the final netlists, the top with the partition's
+four-state-netlist:
+	tests/four_state/run.py pnc_chain --netlist --out $(BUILD)/four_state/pnc_chain_netlist
+	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist
+
 # Sign-off: both levels to GDS, the sign-off command on each, then the own
 # scripts; every step runs, and the target fails if any of them failed
 signoff: final-chain abstract-chain final-top
 	status=0; \
 	signoff run signoff/pnc_chain.toml -j 4 || status=1; \
-	signoff run signoff/pnc_top.toml -j 4 || status=1; \
+	if ! signoff run signoff/pnc_top.toml -j 4; then \
+	  echo "signoff: pnc_top failed, repairing by ECO on its parasitics and signing off again"; \
+	  { $(MAKE) --no-print-directory final-top TOP_ECO=1 && signoff run signoff/pnc_top.toml -j 4; } || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	CHAIN_ODB=$(CHAIN)/6_final.odb TOP_ODB=$(TOP)/6_final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory four-state-netlist || status=1; \
 	exit $$status
 
 clean-chain:

@@ -1,6 +1,7 @@
 # Final database, netlist and DEF
 source flow/scripts/common.tcl
-load_stage 5_route SS
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route"}]
+load_stage $source_stage SS
 read_constraints
 
 # Fill the empty sites, with fillers of every threshold flavor in use

@@ -1,0 +1,74 @@
+# Repair on the routed database
+source flow/scripts/common.tcl
+load_stage_corners 5_route
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Time the routed wires with the sign-off run's parasitics, whose vias carry
+# resistance; the flow's own extraction read 190 ps better setup at the top
+set spef_folder $::env(ECO_SPEF)
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef_folder/$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Note each net's pins and each cell's place, to find the wires that the
+# repair invalidates
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair slew and capacitance, then setup, then hold with the scan paths free
+if { ![info exists macro_extension] } {
+  set macro_extension 2
+}
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_macro_extension $macro_extension
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -verbose
+read_constraints free
+repair_timing -hold -hold_margin $hold_margin -verbose
+read_constraints
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Drop the wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 750 "Routing $rerouted changed or new nets again."
+global_route -end_incremental {*}$global_route_options
+
+# Route the changed nets
+detailed_route -output_drc $results/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $results/5_2_eco_antennas.rpt
+
+save_stage 5_2_eco
