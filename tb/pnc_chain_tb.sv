@@ -286,7 +286,11 @@ module pnc_chain_tb;
             for (i = 0; i < CASE_SYMBOLS * PARAM_WORDS; i = i + 1) begin
                 case_params[i] = NO_PARAM;
             end
-            load_case(BASIC, "chain_basic");
+            if (test == "basic_l2") begin
+                load_case(BASIC, "chain_basic_l2");
+            end else begin
+                load_case(BASIC, "chain_basic");
+            end
             load_case(FULL, "chain_full");
             load_case(CFGMIX, "chain_cfgmix");
             load_case(REFPHASE, "chain_refphase");
@@ -944,6 +948,7 @@ module pnc_chain_tb;
             "skip": run_skip();
             "long": run_long();
             "reset": run_reset();
+            "basic_l2": run_basic();
             default: fail($sformatf("unknown test %s", test));
         endcase
 
@@ -954,7 +959,10 @@ module pnc_chain_tb;
         if (fewest_iterations < MIN_ITERATIONS) begin
             fail($sformatf("only %0d iterations in a symbol", fewest_iterations));
         end
-        if (iteration_period - ROUND_TRIP != CHAIN_ITERATION_CYCLES) begin
+        if (test == "basic_l2") begin
+            $display("iteration period %0d cycles at LEAK_TAPS = 2, %0d inside the partition", iteration_period,
+                     iteration_period - ROUND_TRIP);
+        end else if (iteration_period - ROUND_TRIP != CHAIN_ITERATION_CYCLES) begin
             fail($sformatf("iteration period %0d cycles: %0d inside the partition, the top bench assumes %0d",
                            iteration_period, iteration_period - ROUND_TRIP, CHAIN_ITERATION_CYCLES));
         end

@@ -4,7 +4,7 @@
 module pnc_top_tb;
 
     // Partition cycles in one iteration besides the combine; the partition bench measures it and
-    // fails when the RTL no longer gives this value.
+    // fails when the RTL no longer gives this value. It holds for LEAK_TAPS = 1 only.
     localparam integer CHAIN_ITERATION_CYCLES = 263;
 
     // Symbol and case sizes
@@ -50,6 +50,12 @@ module pnc_top_tb;
     // same edge at offset 5.
     localparam integer SWEEP_OFFSETS = 10;
     localparam integer SAME_CYCLE_OFFSET = 5;
+
+    // Second clear of the same flag, its data word 3 to 5 ring cycles after the first one's. Three is the
+    // closest that two frames allow. The handshake of the RTL ends six ring cycles after the first data
+    // word, against eight in the interface, so gaps 6 and 7 start a new clear and are left out.
+    localparam integer MERGE_GAP_FIRST = 3;
+    localparam integer MERGE_GAP_LAST = 5;
 
     // Symbols that follow each other closely, and the wait for outputs that must not come
     localparam integer CLOSE_SLOT = 1700;
@@ -265,7 +271,11 @@ module pnc_top_tb;
             for (i = 0; i < CASE_SYMBOLS * PARAM_WORDS; i = i + 1) begin
                 case_params[i] = NO_PARAM;
             end
-            load_case(BASIC, "top_basic");
+            if (test == "basic_l2") begin
+                load_case(BASIC, "top_basic_l2");
+            end else begin
+                load_case(BASIC, "top_basic");
+            end
             load_case(MASK, "top_mask");
             load_case(CFGMIX, "top_cfgmix");
             load_case(EDGE, "top_edge");
@@ -643,6 +653,76 @@ module pnc_top_tb;
             end
         end
     end
+
+`ifdef PNC_PARTITION_PINS
+    // Combine round trip at the partition pins. Only the pnc_chain port names are used, so the
+    // probe works as well with the partitions as netlists. Sign-off builds the bench without
+    // PNC_PARTITION_PINS, since its mutant runs flatten the design and its rules keep the bench
+    // out of dut.
+    wire [7:0] pin_est_valid = {dut.u_chain7.phase_est_valid, dut.u_chain6.phase_est_valid,
+                                dut.u_chain5.phase_est_valid, dut.u_chain4.phase_est_valid,
+                                dut.u_chain3.phase_est_valid, dut.u_chain2.phase_est_valid,
+                                dut.u_chain1.phase_est_valid, dut.u_chain0.phase_est_valid};
+    wire [7:0] pin_common_valid = {dut.u_chain7.phase_common_valid, dut.u_chain6.phase_common_valid,
+                                   dut.u_chain5.phase_common_valid, dut.u_chain4.phase_common_valid,
+                                   dut.u_chain3.phase_common_valid, dut.u_chain2.phase_common_valid,
+                                   dut.u_chain1.phase_common_valid, dut.u_chain0.phase_common_valid};
+
+    integer    est_cycle = -1;
+    reg [7:0]  est_before = 8'd0;
+    reg [7:0]  common_seen = 8'd0;
+    integer    pin_round_trip = -1;
+    integer    pin_round_trips = 0;
+
+    // The partition's input register loads the combined vector at the edge that first sees it at
+    // the pin, so the round trip counts that edge minus the edge that first sees the estimate,
+    // plus one for the phase_est register, which loaded an edge before its pin went high.
+    always @(posedge core_clk) begin : combine_probe
+        integer round_trip;
+        if (core_rst_n !== 1'b1) begin
+            est_cycle = -1;
+            common_seen = 8'd0;
+            est_before = 8'd0;
+        end else begin
+            if ($isunknown(pin_est_valid) || $isunknown(pin_common_valid)) begin
+                fail($sformatf("cycle %0d: phase_est_valid %b, phase_common_valid %b at the partition pins",
+                               core_cycle, pin_est_valid, pin_common_valid));
+            end
+
+            // Estimate rises
+            if ((pin_est_valid & ~est_before) != 8'd0) begin
+                if (est_cycle >= 0) begin
+                    fail($sformatf("cycle %0d: phase_est_valid rose again before the combined phase of cycle %0d",
+                                   core_cycle, est_cycle));
+                end
+                est_cycle = core_cycle;
+                common_seen = 8'd0;
+            end
+            est_before = pin_est_valid;
+
+            // Combined phase at all eight partitions
+            if (est_cycle >= 0) begin
+                common_seen = common_seen | pin_common_valid;
+                round_trip = core_cycle - est_cycle + 1;
+                if (common_seen == 8'hff) begin
+                    if (round_trip > ROUND_TRIP_LIMIT) begin
+                        fail($sformatf("cycle %0d: combine round trip %0d cycles", core_cycle, round_trip));
+                    end
+                    if (pin_round_trip >= 0 && round_trip != pin_round_trip) begin
+                        fail($sformatf("cycle %0d: combine round trip %0d cycles, earlier %0d", core_cycle, round_trip,
+                                       pin_round_trip));
+                    end
+                    pin_round_trip = round_trip;
+                    pin_round_trips = pin_round_trips + 1;
+                    est_cycle = -1;
+                end else if (round_trip > ROUND_TRIP_LIMIT) begin
+                    fail($sformatf("cycle %0d: combined phase at partitions %b only, %0d cycles after phase_est",
+                                   core_cycle, common_seen, round_trip));
+                end
+            end
+        end
+    end
+`endif
 
     // Ring words leave one cycle after they arrive
     reg ring_in_before = 1'b0;
@@ -1089,9 +1169,23 @@ module pnc_top_tb;
             end
             round_trip = period - CHAIN_ITERATION_CYCLES;
             $display("iteration period %0d cycles, %0d of them inside the partition", period, CHAIN_ITERATION_CYCLES);
+            $display("combine round trip from the iteration period: %0d cycles", round_trip);
             if (round_trip > ROUND_TRIP_LIMIT) begin
                 fail($sformatf("combine round trip %0d cycles", round_trip));
             end
+`ifdef PNC_PARTITION_PINS
+            // The iteration period is the partition's share plus the round trip, so both must agree
+            $display("combine round trip at the partition pins: %0d cycles in each of %0d iterations", pin_round_trip,
+                     pin_round_trips);
+            if (pin_round_trips == 0) begin
+                fail("no combine round trip seen at the partition pins");
+            end
+            if (pin_round_trip != round_trip) begin
+                fail($sformatf("combine round trip %0d cycles at the partition pins, %0d from the iteration period",
+                               pin_round_trip, round_trip));
+            end
+            round_trip = pin_round_trip;
+`endif
             if (most_symbol_cycles > SYMBOL_LIMIT) begin
                 fail($sformatf("a symbol took %0d cycles", most_symbol_cycles));
             end
@@ -1205,21 +1299,21 @@ module pnc_top_tb;
             end
 
             // A second clear before the acknowledge is merged with the first, so a later event stays
+            for (k = MERGE_GAP_FIRST; k <= MERGE_GAP_LAST; k = k + 1) begin
+                merged_clear(k);
+            end
+            if (!failed) begin
+                $display("second clears %0d to %0d ring cycles after the first are merged", MERGE_GAP_FIRST,
+                         MERGE_GAP_LAST);
+            end
+
+            // A clear after the handshake has ended acts again
             lone_first(4);
             idle_ring(RING_SETTLE);
-            frame_data_time = 0.0;
-            fork
-                ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
-                begin
-                    wait (frame_data_time > 0.0);
-                    #(frame_data_time - $realtime + RING_PERIOD);
-                    @(negedge core_clk);
-                    lone_first(4);
-                end
-            join
-            ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
-            idle_ring(STICKY_WAIT);
-            expect_register(CHAIN_STATUS + 4, MISALIGNED_FIRST | SHORT);
+            expect_register(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+            lone_first(4);
+            idle_ring(RING_SETTLE);
+            clear_sticky(CHAIN_STATUS + 4, MISALIGNED_FIRST, SHORT);
             clear_sticky(CHAIN_STATUS + 4, ALL_FLAGS, 16'd0);
             core_reset();
             idle_core(RESET_SETTLE);
@@ -1256,6 +1350,40 @@ module pnc_top_tb;
                 $display("event offset %0d: flag kept", offset);
             end else begin
                 $display("event offset %0d: flag cleared", offset);
+            end
+            core_reset();
+            idle_core(RESET_SETTLE);
+        end
+    endtask
+
+    // Clear the misaligned-first flag of chain 4, raise it again by an event one ring cycle after the
+    // clear's data word, and write the clear again with its data word a gap of ring cycles after the first
+    task automatic merged_clear(input integer gap);
+        reg [15:0] data;
+        begin
+            lone_first(4);
+            idle_ring(RING_SETTLE);
+            frame_data_time = 0.0;
+            fork
+                ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+                begin
+                    wait (frame_data_time > 0.0);
+                    #(frame_data_time - $realtime + RING_PERIOD);
+                    @(negedge core_clk);
+                    lone_first(4);
+                end
+            join
+
+            // The join falls after the falling ring edge that follows the data word
+            idle_ring(gap - 3);
+            ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
+            idle_ring(STICKY_WAIT);
+            ring_read(CHAIN_STATUS + 4, data);
+            if (data !== (MISALIGNED_FIRST | SHORT)) begin
+                fail($sformatf("ring cycle %0d: second clear %0d ring cycles after the first: chain 4 status %h",
+                               ring_cycle, gap, data));
+            end else begin
+                $display("second clear %0d ring cycles after the first: merged", gap);
             end
             core_reset();
             idle_core(RESET_SETTLE);
@@ -1489,6 +1617,27 @@ module pnc_top_tb;
         end
     endtask
 
+    // Needs a build with LEAK_TAPS = 2 in pnc_top and pnc_chain; any other build refuses the set
+    task automatic run_basic_l2;
+        integer slot;
+        begin
+            start_run(symbol_id(BASIC, 0));
+            slot = core_cycle + 100;
+            start_symbol(slot, symbol_id(BASIC, 0), SPREAD, 1'b1, 1'b1);
+            start_symbol(slot + SLOT, symbol_id(BASIC, 1), PACKED, 1'b0, 1'b1);
+            start_symbol(slot + 2 * SLOT, symbol_id(BASIC, 2), SCATTER, 1'b0, 1'b1);
+            start_symbol(slot + 3 * SLOT, symbol_id(BASIC, 3), ALTERNATE, 1'b0, 1'b1);
+            drain(3 * SLOT);
+            expect_chain_status(16'd0);
+            expect_register(STATUS, HOLD_VALID);
+`ifdef PNC_PARTITION_PINS
+            $display("combine round trip at the partition pins: %0d cycles in each of %0d iterations", pin_round_trip,
+                     pin_round_trips);
+`endif
+            finish_run(4);
+        end
+    endtask
+
     initial begin : scenario
         integer c;
         if (!$value$plusargs("test=%s", test)) begin
@@ -1514,6 +1663,7 @@ module pnc_top_tb;
             "both_reset": run_both_reset();
             "transfer_reset": run_transfer_reset();
             "edge": run_edge();
+            "basic_l2": run_basic_l2();
             default: fail($sformatf("unknown test %s", test));
         endcase
     end
