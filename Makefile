@@ -267,6 +267,7 @@ signoff: final-chain abstract-chain final-top
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory four-state-netlist || status=1; \
+	$(MAKE) --no-print-directory handoff RUN="$(if $(RUN),$(RUN),$$(git rev-parse --short HEAD))" || status=1; \
 	exit $$status
 
 clean-chain:
@@ -274,6 +275,38 @@ clean-chain:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Hand-off to chip integration: each level's views as built, the memory map and
+# the manifest. Nothing here starts a flow stage, so a level without its final
+# database fails instead of being rebuilt.
+HANDOFF := $(BUILD)/handoff
+RUN ?=
+HANDOFF_ENV = BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: handoff handoff-chain handoff-top handoff-run handoff-map handoff-manifest
+
+handoff: handoff-run
+	$(MAKE) --no-print-directory handoff-chain
+	$(MAKE) --no-print-directory handoff-top
+
+handoff-chain: handoff-run handoff-map
+	$(HANDOFF_ENV) $(TIMED) scripts/handoff/views.sh pnc_chain
+	scripts/check_withdrawn.sh --libraries $(PLATFORM_DIR) --views $(HANDOFF)/pnc_chain
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-top: handoff-run handoff-map
+	$(HANDOFF_ENV) $(TIMED) scripts/handoff/views.sh pnc_top
+	scripts/check_withdrawn.sh --libraries $(PLATFORM_DIR) --views $(HANDOFF)/pnc_top
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-run:
+	@[[ -n "$(RUN)" ]] || { echo "handoff: name the run, as in make handoff RUN=r13"; exit 1; }
+
+handoff-map:
+	python3 scripts/memory_map.py --out $(HANDOFF)/memory_map.csv
+
+handoff-manifest: handoff-run
+	python3 scripts/handoff/manifest.py --run "$(RUN)" $(HANDOFF)
 
 FORCE:
 

@@ -259,6 +259,52 @@ The simulation model of ``fakeram_256x64`` (``sim/fakeram_256x64.v``)
 overwrites on a write and drives X on ``rd_out`` in the cycle after an edge
 with ``ce_in`` low. The kit's own view ORs each write into the old word.
 
+Sideband memory map
+-------------------
+
+The map below gives, for each bin of a symbol, the word, bank, address and
+half-word that hold it, and the macro that the bank select enables. The
+lower sideband fills its two macros from word 0 upwards in arrival order.
+The upper sideband fills its macros from word 395 downwards, so that bin n
+and its mirror 1583 - n always sit at the same word and in the same
+half-word of the two sidebands. A word holds the even sideband index j in
+bits 31:0 and the odd one in bits 63:32, which in the upper sideband puts
+the later bin of a pair in the lower half-word. Bank 0 holds words 0 to
+255 and bank 1 words 256 to 395, so addresses 140 to 255 of each bank 1
+macro are never written.
+
+The instance is the macro's path inside the partition, and ``{half}`` is 0
+or 1 for the half of the ping-pong buffer that holds the symbol. The table
+shows the first and last bins and the bins on each side of a bank boundary.
+``make handoff`` writes the full table of 1,584 bins, with the same columns,
+to ``build/handoff/memory_map.csv``. It derives the table from the RTL's
+parameters and stops if any row below differs from it.
+
+====  ======  ========  ====  ====  =======  =====  ========================================
+bin   mirror  sideband  word  bank  address  bits   instance
+====  ======  ========  ====  ====  =======  =====  ========================================
+0     1583    lower     0     0     0        31:0   ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+1     1582    lower     0     0     0        63:32  ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+2     1581    lower     1     0     1        31:0   ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+3     1580    lower     1     0     1        63:32  ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+510   1073    lower     255   0     255      31:0   ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+511   1072    lower     255   0     255      63:32  ``u_buffer.u_buf_h{half}_s0_b0.u_macro``
+512   1071    lower     256   1     0        31:0   ``u_buffer.u_buf_h{half}_s0_b1.u_macro``
+513   1070    lower     256   1     0        63:32  ``u_buffer.u_buf_h{half}_s0_b1.u_macro``
+790   793     lower     395   1     139      31:0   ``u_buffer.u_buf_h{half}_s0_b1.u_macro``
+791   792     lower     395   1     139      63:32  ``u_buffer.u_buf_h{half}_s0_b1.u_macro``
+792   791     upper     395   1     139      63:32  ``u_buffer.u_buf_h{half}_s1_b1.u_macro``
+793   790     upper     395   1     139      31:0   ``u_buffer.u_buf_h{half}_s1_b1.u_macro``
+1070  513     upper     256   1     0        63:32  ``u_buffer.u_buf_h{half}_s1_b1.u_macro``
+1071  512     upper     256   1     0        31:0   ``u_buffer.u_buf_h{half}_s1_b1.u_macro``
+1072  511     upper     255   0     255      63:32  ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+1073  510     upper     255   0     255      31:0   ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+1580  3       upper     1     0     1        63:32  ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+1581  2       upper     1     0     1        31:0   ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+1582  1       upper     0     0     0        63:32  ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+1583  0       upper     0     0     0        31:0   ``u_buffer.u_buf_h{half}_s1_b0.u_macro``
+====  ======  ========  ====  ====  =======  =====  ========================================
+
 Symbol flow in a partition
 --------------------------
 
