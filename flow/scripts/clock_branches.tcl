@@ -93,7 +93,10 @@ if { $stages > 0 && $previous_error ne "" && abs($previous_error) < abs($error) 
   utl::info FLW 773 "Register tree delay: kept $stages stages, off by [format %.1f $previous_error]."
 }
 
-# Keep repair off the trunk and the delay stages, so that the branches stay equal
+# Keep repair off the trunk and the delay stages, so that the branches stay
+# equal; connect their supplies first, since a global connection skips an
+# instance marked so
+global_connect
 for {set index 1} {$index <= $trunk_index} {incr index} {
   [$block findInst clock_trunk_$index] setDoNotTouch 1
   [$block findNet clock_trunk_net_$index] setDoNotTouch 1

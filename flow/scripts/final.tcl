@@ -4,9 +4,21 @@ set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE)
 load_stage $source_stage SS
 read_constraints
 
-# Fill the empty sites, with fillers of every threshold flavor in use
+# Fill the empty sites, with fillers of every threshold flavor in use, and
+# connect every supply, also of the cells held from repair, which a global
+# connection would skip
 filler_placement $fill_cells
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Stop on a supply pin left open by fill or repair
 source flow/scripts/check_placed.tcl
