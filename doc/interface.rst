@@ -159,8 +159,10 @@ after its event. A write of 1 to a sticky bit sets a clear request that
 crosses to ``core_clk``, clears the bit once, and is returned as an
 acknowledge. An event in the same ``core_clk`` cycle as the clear wins, and
 the bit stays set. A second write of 1 to the same bit before the first
-clear's acknowledge has returned (eight ``ring_clk`` cycles) is merged with
-it.
+clear's acknowledge has returned is merged with it. The acknowledge returns
+six ``ring_clk`` cycles after the data word of the first write, so a second
+write whose data word comes 1 to 5 cycles after the first one's is merged,
+and one that comes 6 or more cycles after it starts a clear of its own.
 
 Requests that meet
 ------------------
