@@ -28,7 +28,7 @@ TOP := $(BUILD)/pnc_top
 COMMON_TCL := flow/scripts/common.tcl flow/scripts/scan.tcl
 
 .PHONY: help platform designs synth-chain floorplan-chain place-chain report-chain cts-chain route-chain final-chain abstract-chain \
-        synth-top floorplan-top place-top report-top cts-top route-top eco-top final-top bumps check flat-timing slvt-share scan-shift four-state four-state-netlist check-withdrawn check-floorplan \
+        synth-top floorplan-top place-top report-top cts-top route-top eco-top final-top bumps pictures check flat-timing slvt-share scan-shift four-state four-state-netlist check-withdrawn check-floorplan \
         early signoff clean-chain clean-top FORCE
 
 help:
@@ -213,6 +213,17 @@ $(TOP)/6_final.odb: $(TOP)/6_final.sum
 # Bump feed points of the top's mesh, for the static drop (committed)
 bumps: $(TOP)/2_floorplan.odb
 	$(OPENROAD) -exit -no_init scripts/bump_sources.tcl
+
+# Pictures of cell density, macros and clock tree, supply grid hidden
+PICTURE_STAGE ?= 6_final
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for level in pnc_chain pnc_top; do \
+	  PICTURE_ODB=$(BUILD)/$$level/$(PICTURE_STAGE).odb PICTURE_DATA=$(BUILD)/pictures/$${level}_cells.txt \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/cell_picture.tcl; \
+	done
+	python3 scripts/cell_picture.py $(BUILD)/pictures/pnc_chain_cells.txt $(BUILD)/pictures/pnc_chain_cells.png --bin 2 --width 600
+	python3 scripts/cell_picture.py $(BUILD)/pictures/pnc_top_cells.txt $(BUILD)/pictures/pnc_top_cells.png --bin 5 --width 1200
 
 # Checks
 check: check-withdrawn check-floorplan

@@ -715,9 +715,14 @@ top 16 to 18              the top's ``core_clk`` flops
 top 19                    the top's ``ring_clk`` flops
 ========================  ==========================================================
 
-Within a chain the flops follow their leaf clock nets, and the leaves follow
-a serpentine order over the block in 10 um bands, so that neighbours in a
-chain mostly share a leaf buffer. Every chain ends on a flop of the ungated
+Within a chain the flops follow their leaf clock nets, so that neighbours in
+a chain mostly share a leaf buffer. In the partition the leaves follow a
+serpentine order over the block in 10 um bands. At the top such bands would
+cross a row of partitions in one hop, so the leaves follow a path from the
+south-west corner that goes to the nearest leaf whose hop crosses no
+partition, and a second pass reverses stretches of the path to remove the
+hops that still cross one. The stage reports each chain's longest hop and
+its hops across a partition. Every chain ends on a flop of the ungated
 register tree, whose clock arrives near the mean, because that flop drives
 ``scan_out`` and is held to the port skew limit; no chain ends on the first
 stage of a synchronizer. ``build/LEVEL/scan_chains.tsv`` lists every chain in order.
@@ -733,4 +738,8 @@ slew limit of 60 ps.
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Hold is repaired at the SS and
 FF corners together with a margin of 15 ps, which leaves room for the few
-picoseconds by which hold inside a partition reads worse in flat timing.
+picoseconds by which hold inside a partition reads worse in flat timing. The
+partition repairs hold with the test controls free. The top repairs it once
+in functional mode and once in shift mode at 10 ns, because with the test
+controls merely free the shift paths are timed at the 1 ns functional clock
+and their setup stops the repair from adding delay to them.
