@@ -11,6 +11,7 @@ proc macro_libraries {corner} {
   return [list $::chain_views/pnc_chain_$corner.lib]
 }
 set func_sdc constraints/pnc_top.func.sdc
+set shift_sdc constraints/pnc_top.shift.sdc
 
 # M8 and M9 carry only the supply mesh, and the platform gives them no resistance
 proc level_rc {} {
@@ -56,6 +57,10 @@ set clock_cluster_diameter 20
 # the west edge's registers hung from an east branch, 300 ps late
 set clock_unbalance_ratio 1.0
 set hold_margin 15
+# Repair hold in functional mode and in shift at 10 ns: with the test
+# controls merely freed, the scan paths were timed at 1 ns and their setup
+# stopped hold repair (run r13 at global routing: 20 buffers for 340 endpoints)
+set hold_modes {held shift}
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 # Port registers of the core clock, brought to one clock arrival after the
 # tree for the port skew limit

@@ -58,7 +58,11 @@ proc load_stage_corners {stage} {
 }
 
 proc read_constraints {{test_controls held}} {
-  read_sdc $::func_sdc
+  if { $test_controls eq "shift" } {
+    read_sdc $::shift_sdc
+  } else {
+    read_sdc $::func_sdc
+  }
 
   # Free the test controls for repair, which passes over constant nets and
   # would leave the scan enable and the shift paths unbuffered
@@ -168,4 +172,14 @@ proc write_pin_order {file groups} {
     }
   }
   close $handle
+}
+
+# Constraint sets that hold is repaired in: each test mode where the level
+# names them, so that shift paths are held to the shift clock and can take
+# delay, else the functional set with the test controls free
+proc hold_repair_modes {} {
+  if { [info exists ::hold_modes] } {
+    return $::hold_modes
+  }
+  return free
 }

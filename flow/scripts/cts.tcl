@@ -161,12 +161,14 @@ report_clock_latency
 # Repair setup with the test controls held off, as in functional mode
 repair_timing -setup -verbose
 
-# Repair hold at both corners with the test controls free, so that shift
-# paths are repaired too, with a margin for the flat top
-read_constraints free
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Repair hold at both corners in every test mode, so that shift paths are
+# repaired too, with a margin for the flat top
+foreach mode [hold_repair_modes] {
+  read_constraints $mode
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 global_connect

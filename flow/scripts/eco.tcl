@@ -33,7 +33,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and capacitance, then setup, then hold with the scan paths free
+# Repair slew and capacitance, then setup, then hold in every test mode
 if { ![info exists macro_extension] } {
   set macro_extension 2
 }
@@ -42,8 +42,10 @@ set_macro_extension $macro_extension
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose
-read_constraints free
-repair_timing -hold -hold_margin $hold_margin -verbose
+foreach mode [hold_repair_modes] {
+  read_constraints $mode
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 read_constraints
 detailed_placement
 check_placement -verbose

@@ -30,9 +30,11 @@ if { [info exists repair_design_free] && $repair_design_free } {
   repair_design -verbose
 }
 repair_timing -setup -verbose
-read_constraints free
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -verbose
+foreach mode [hold_repair_modes] {
+  read_constraints $mode
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 global_connect

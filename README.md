@@ -104,11 +104,17 @@ module.
     make final-chain        # partition to GDS
     make abstract-chain     # partition views for the top, one corner per session
     make final-top          # top to GDS, on the partition's views
-    make signoff            # both levels to GDS, the sign-off command, the own checks
+    make eco-top            # ECO of the routed top on its sign-off parasitics
+    make final-top TOP_ECO=1  # top to GDS from the ECO's database
+    make signoff            # both levels to GDS, the sign-off command (with the top's ECO
+                            # where its first run fails), the own checks and the hand-off
+    make handoff RUN=NAME   # hand-off views, memory map and manifest of both levels
     make check              # withdrawn-shape and floorplan checks
     make early              # signoff --early on both levels
     make scan-shift         # scan flush through every chain of the final netlists
     make four-state         # four-state reset simulation of both levels' RTL
+    make four-state-netlist # the same on both levels' final netlists
+    make pictures           # cell density, macros and clock tree of both levels
     make flat-timing        # flat timing across the hierarchy, after the sign-off runs
     make slvt-share         # SLVT share per level and in all
     make cases              # regenerate tests/cases from the model
