@@ -31,15 +31,22 @@ r11    pnc_top     sign-off    -195    -4,109    -4.9      0         55,017    3
 r12    pnc_top     clock tree  n/a     n/a       n/a       n/a       n/a       n/a       port clocks 932-1,038 ps; 6,828 hold buffers
 r12    pnc_top     global rt.  -356    -612      -4.1      0         n/a       n/a       free test controls; func -52.2 ps, 8 endpoints
 r12    pnc_top     detail rt.  n/a     n/a       n/a       0         869       n/a       10 iterations, not converged; stopped unfinished
+r13    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS, new machine, figures equal r09
+r13    pnc_top     clock tree  -1.1    n/a       +2.0      n/a       n/a       n/a       trunk to the partitions; 2,804 hold buffers
+r13    pnc_top     global rt.  -170    -170      -87.9     0         n/a       n/a       20 hold buffers for 340 endpoints (shift at 1 ns)
+r13    pnc_top     sign-off    -76     -2,909    -73.9     0         see rec.  see rec.  routed in 43 iterations; IR 1.41%, crossings pass
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
 ``m02_top_mutants.rst``, ``p01_unconnected_buffers.rst``, ``r05_clock_tree.rst``,
 ``r06_partition_routed.rst``, ``r07_partition_signoff.rst``, ``r08_top_first_route.rst``,
 ``r09_partition_rebuilt.rst``, ``r10_top_channels.rst``, ``r11_top_routed.rst``,
-``r12_top_reset_grid_clock.rst``, ``p02_flat_timing_missing_parasitics.rst``;
-pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree) and
-``pnc_top_route.png`` (r11, routed and filled, partitions as their abstracts).
+``r12_top_reset_grid_clock.rst``, ``p02_flat_timing_missing_parasitics.rst``,
+``p03_frozen_die_check.rst``, ``r13_clock_trunk.rst``;
+pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
+``pnc_top_route.png`` (r13, routed and filled, partitions as their abstracts), and with the
+supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
+``pnc_top_cts_cells.png`` (r13 after its clock tree): cell density, macros and clock nets.
 ``signoff.csv`` is the sign-off's own record of the partition's passing run.
 
 The continuous-integration run of commit 7bb4140 took 18.8 minutes in a clean

@@ -13,73 +13,77 @@ routing and GDS are the project's own Tcl stages.
 
 The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
-them, the supply straps over everything. The routed top of run r11 is in
-`runs/pnc_top_route.png`.
+them, the supply straps over everything. The routed top of run r13 is in
+`runs/pnc_top_route.png`. With the supply grid hidden,
+`runs/pnc_chain_cells.png` and `runs/pnc_top_cts_cells.png` (r13) show the
+cell density, the macros and the clock nets of each level (`make pictures`).
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r07 on commit
-8d52a0e, repeated with equal figures in run r09 on commit 164252c): 0 router
-violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps, static drop 0.20%,
-clock slew 46.6 ps, port skew 49.7 ps; its scan chains flush on the final
-netlist.
+The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r13 on commit
+a81c5d2's flow, rebuilt on a new machine with figures equal to runs r07 and
+r09): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps,
+static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan chains
+flush on the final netlist.
 
-The top, `pnc_top`, is routed with 0 router violations and streamed to GDS
-(run r11: RTL of commit 164252c, stages of commit 8c81460). Its full sign-off
-run gives SIGNOFF FAIL. Bench, mutants, coverage, equivalence, gate-level
-simulation, LVS, routing and placement pass; open are setup -195.1 ps at SS,
-hold -4.9 ps at FF, static drop 3.60%, 55,017 V6 spacing markers in the top's
-M6 to M7 via arrays, port skew 94.2 ps, 239 slew misses and the crossing
-entries (renamed since, not yet in a full run). The top's 20 scan chains flush
-on its final netlist, and flat timing runs and fails (-282.5 ps setup, -64.7 ps
-hold). Every open item is in `signoff/pending` with its figure. The RTL is
-frozen at commit 164252c with the die 650.214 x 420.120 um.
+The top, `pnc_top`, of run r13 (RTL of commit 59ec96a, stages of commits
+a5afc8a to c31c968) is routed with 0 router violations and streamed to GDS.
+Its partition pins now hang on a balanced clock trunk, and its register tree
+is delayed to the partitions' registers (`runs/r13_clock_trunk.rst`). Its
+full sign-off run gives SIGNOFF FAIL. Bench, mutants, coverage, equivalence,
+gate-level simulation, crossings, the static drop (1.41% on each rail, an
+estimate on the typical SRAM model), LVS, routing and placement pass. Open
+are setup -76.2 ps at SS, hold -73.9 ps at FF on scan inputs, port skew
+86.5 ps, clock slew 63.9 ps on 8 pins, 152 slew misses and the DRC figure
+below. The top's 20 scan chains flush on its final netlist. Flat timing runs
+and fails (-257.5 ps setup, -73.9 ps hold). Every open item is in
+`signoff/pending` with its figure. The RTL is frozen at commit 164252c (with
+the bus-stage resets of commit 59ec96a), and both dies are fixed figures of
+the floorplan stages.
 
-Since r11, four of the top's misses have been worked on (commits 59ec96a to
-8e6b15b, run r12, `runs/r12_top_reset_grid_clock.rst`). Each bus stage now has
-its own reset register, the only RTL change after the freeze. The M8 and M9
-mesh is four times denser, which the flow's own grid analysis puts at 1.36%
-drop against 3.56% for the old grid. The stacked vias have the deck's V6
-spacing, and early port registers are delayed to the register mean after the
-clock tree. Run r12 reached global routing with no overflow and -52.2 ps of
-setup in `func`. Its detailed routing had not converged when it was stopped,
-so none of these changes has been through a sign-off run yet, and the
-figures below for the top are still those of r11.
+Changed after run r13 and not yet in a routed run: the top repairs hold in
+functional mode and in shift mode at 10 ns (commit 27196a2), which targets
+the hold misses above. The ECO stage (`make eco-top`) ran on r13 up to its
+routing and was stopped by the kernel for memory.
 
 Known weaknesses, besides the pending items:
 
-- The scan stitch orders leaf clock nets in 10 um bands across the whole die.
-  Bands that lie inside a row of partitions hold only edge registers, so a
-  chain can cross the die in one hop (r12: `eq_data[31]` to
-  `edge_fft_data[59]`, about 590 um), and such shift paths are slow.
-- The top's clock tree needs a clustering unbalance ratio of 1.0. At the
-  default it fed west-edge registers from an east branch, 300 ps late.
+- The top's scan stitch still has 12 hops across a partition in 4,734 flops
+  (longest 232 um), because the path is planned between leaf drivers and a
+  leaf's flops can lie 20 um away.
+- The top's register tree crowds its buffers into the central channel and
+  reaches the edge strips with long leaf nets (`runs/pnc_top_cts_cells.png`),
+  so port registers spread from 38 ps before to 100 ps after the mean. The
+  balance step only delays early ones.
 - The equalizer output registers are not held within 30 um of the east edge
-  by a fence, since placement regions diverged (r10). Only the pull of the
-  ports places them there.
+  by a fence, since placement regions diverged (r10).
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
+- The top's hand-off (`make handoff-top`) has not run; the partition's has.
+- The interface gave the sticky-clear handshake as eight ring cycles; the
+  RTL ends it after six, and the interface now says so. Second clears 6 or
+  more cycles after the first are not tested.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07 |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
-| combine round trip | at most 11 cycles | 7 | top bench, commit 53bcdcd |
-| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07 |
-| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07 |
+| combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and with the synthesized partition netlist; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 |
+| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13 |
+| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13 |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
 | partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.20% (estimate, typical SRAM model) | r07 |
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | -195.1 ps at SS, -4.9 ps at FF | r11, commit 8c81460 |
-| top static IR drop | at most 2.5% (its share of 3%) | 3.60% VDD, 3.17% VSS (estimate, typical SRAM model) | r11 |
+| top setup and hold, routed, extracted | met | -76.2 ps at SS, -73.9 ps at FF | r13, commit c31c968 |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.41% VDD, 1.41% VSS (estimate, typical SRAM model) | r13 |
 | top DRC | clean | 55,017 V6 spacing markers | r11 |
-| top channels | at most 12 um | widest 11.90 um (check_floorplan on the top after its clock tree) | r11 |
-| SLVT share | at most 32% | partition 9.2%, top 4.4%, in all 8.9% (final netlists) | r09, r11 |
+| top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
+| SLVT share | at most 32% | partition 9.2%, top 4.2%, in all 9.0% (final netlists) | r13 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
