@@ -616,8 +616,9 @@ Clock distribution
 
 The core clock reaches three kinds of sink with very different depths
 behind them. Each partition's ``core_clk`` pin feeds a tree inside the
-partition whose registers see their clock, on average, about 505 ps after
-the pin at SS (its clock gates and SRAM clocks spread it from 211 to 758 ps).
+partition whose registers see their clock, on average, 466.5 ps after the
+pin at SS and 257.8 ps at FF in the routed partition (its clock gates and
+SRAM clocks spread it by several hundred picoseconds).
 The top's own registers sit in the channels and edge strips, up to 285 um
 west and 365 um east of the centre of the pin pairs. Paths cross between the two in both directions,
 so a top register and the partition register at the other end of a path
@@ -639,8 +640,9 @@ The skew allowed across the boundary is the sum of what each side allows at
 its ports, 50 ps each (5% of the period, the port skew limit), plus the
 matching step of the register delay, half a BUFx4 stage (about 10 ps), so
 110 ps at SS. On top of that skew, each side's uncommon clock path (the
-partition's 505 ps and the top's branch and register tree, about 585 ps in
-all) carries 5% of early and late OCV, 58.5 ps at SS and about 29 ps at FF.
+partition's 466.5 ps and the top's branches, about 550 ps, against as much
+on the top's register side) carries 5% of early and late OCV, about 55 ps at
+SS and 30 ps at FF.
 Setup across the boundary can spare that, since the port paths are short.
 Hold at FF cannot spare all of it, and hold repair buffers what is left, so
 the count of hold buffers on port paths is the figure to watch. At FF the
@@ -690,11 +692,16 @@ tree buffers. That changes the partition's tree and its sign-off run, and it
 lowers the OCV that both sides see on their uncommon clock path (5% of about
 500 ps each). It is not done for this release.
 
-Before the trunk (run r12's tree, repeated on the views of this release's
-partition at its clock tree), the tree builder took the partition pins and
-the top's registers in one tree: the pins arrived between 199 and 355 ps at
-SS, the top's registers at 955 ps on average, and hold repair then inserted
-6,918 buffers.
+The trunk was judged at the clock-tree stage against run r12's single tree,
+on the same placement and the partition's views from its clock-tree stage.
+With one tree the pins arrived between 199 and 355 ps at SS, the top's
+registers at 1,149 ps on average, and hold repair stopped at -132.5 ps
+after 865 buffers. With the trunk the pins are equal by construction, the
+registers arrive at 979 ps, and 2,730 hold buffers met hold. In run r13, on
+the routed partition's views, the register tree took five delay stages and
+its mean came within 1.9 ps of the partitions' registers at FF, and the top
+routed with its port registers 86.5 ps from the mean at worst
+(``runs/r13_clock_trunk.rst``).
 
 Scan and clock tree
 -------------------
