@@ -34,7 +34,7 @@ r12    pnc_top     detail rt.  n/a     n/a       n/a       0         869       n
 r13    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS, new machine, figures equal r09
 r13    pnc_top     clock tree  -1.1    n/a       +2.0      n/a       n/a       n/a       trunk to the partitions; 2,804 hold buffers
 r13    pnc_top     global rt.  -170    -170      -87.9     0         n/a       n/a       20 hold buffers for 340 endpoints (shift at 1 ns)
-r13    pnc_top     sign-off    -76     -2,909    -73.9     0         see rec.  see rec.  routed in 43 iterations; IR 1.41%, crossings pass
+r13    pnc_top     sign-off    -76     -2,909    -73.9     0         0         3,666     routed in 43 iterations; IR 1.41%, DRC and crossings pass
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,

@@ -132,7 +132,9 @@ Sign-off
 --------
 
 ``signoff run signoff/pnc_top.toml --out build/signoff/pnc_top -j 10 --record``
-on the final database of r13:
+on the final database of r13 gave SIGNOFF FAIL with slack, clocks and
+electrical open; crossings, ir and drc failed only because their pending
+rows no longer had a miss under them, and those rows are removed:
 
 ==========================  ======================================  ======================================
 item                        r11                                     r13
@@ -144,6 +146,7 @@ port skew, SS               94.2 ps                                 86.5 ps
 clock slew, TT              177.3 ps, 8 pins                        63.9 ps, 8 pins
 slew over 320 ps, SS        239 pins, worst 922 ps                  152 pins, worst 830.9 ps
 crossings                   137 unlisted                            pass
+DRC                         55,017 V6.S markers                     pass (568 windows)
 routing, LVS, equivalence   pass                                    pass
 ==========================  ======================================  ======================================
 
