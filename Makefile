@@ -257,7 +257,7 @@ four-state:
 	tests/four_state/run.py pnc_chain --out $(BUILD)/four_state/pnc_chain_rtl
 	tests/four_state/run.py pnc_top --out $(BUILD)/four_state/pnc_top_rtl
 
-# Four-state simulation of the final netlists, the top with the partition's
+# Four-state simulation of the final netlists, the top with the partition's netlist
 four-state-netlist:
 	tests/four_state/run.py pnc_chain --netlist --out $(BUILD)/four_state/pnc_chain_netlist
 	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist

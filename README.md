@@ -22,8 +22,8 @@ cell density, the macros and the clock nets of each level (`make pictures`).
 
 The design is **not signed off**: the partition is, the top is not.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r13 on commit
-a81c5d2's flow, rebuilt on a new machine with figures equal to runs r07 and
+The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r13, on the flow of commits
+a5afc8a to c31c968, rebuilt on a new machine with figures equal to runs r07 and
 r09): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps,
 static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan chains
 flush on the final netlist.
