@@ -157,7 +157,8 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	$(call orfs_synth,pnc_top,$(TOP_RTL),CHAIN_VIEWS=$(CURDIR)/$(CHAIN))
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/pnc_top/floorplan.tcl flow/pnc_top/pdn.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	@$(STAMP) $@ $< flow/pnc_top/floorplan.tcl flow/pnc_top/bus_regions.tcl flow/pnc_top/pdn.tcl flow/pnc_top/settings.tcl \
+	  $(COMMON_TCL) constraints/pnc_top.func.sdc \
 	  $(CHAIN)/pnc_chain.lef $(CHAIN)/pnc_chain_SS.lib
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
@@ -174,6 +175,7 @@ $(TOP)/3_place_timing.rpt: $(TOP)/3_place.odb flow/scripts/report.tcl
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_branches.tcl flow/scripts/balance_ports.tcl \
+	  flow/scripts/clock_port_trees.tcl flow/scripts/port_registers.tcl \
 	  flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain_FF.latency
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum

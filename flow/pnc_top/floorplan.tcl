@@ -159,6 +159,9 @@ repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# Place the middle stage of each bus on its path
+source flow/pnc_top/bus_regions.tcl
+
 # Power grid
 source flow/pnc_top/pdn.tcl
 

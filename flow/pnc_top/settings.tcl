@@ -62,6 +62,15 @@ set hold_margin 15
 # stopped hold repair (run r13 at global routing: 20 buffers for 340 endpoints)
 set hold_modes {held shift}
 set macro_clock_buffer BUFx4_ASAP7_75t_R
+# Port registers of the west and east strips on trees of their own, each
+# delayed at its root to the registers' mean
+set clock_port_groups {
+  west {fft_data* fft_valid* fft_first* fft_frame}
+  east {eq_data* eq_valid*}
+}
+set clock_port_leaf_size 16
+set clock_port_buffer BUFx12f_ASAP7_75t_R
+set clock_port_leaf_buffer BUFx8_ASAP7_75t_R
 # Port registers of the core clock, brought to one clock arrival after the
 # tree for the port skew limit
 set balanced_ports {fft_data* fft_valid* fft_first* fft_frame eq_data* eq_valid*}
@@ -77,6 +86,9 @@ set global_route_options {-allow_congestion}
 set routing_adjustment 0.15
 # Repair the scan enable's long wires after global routing too
 set repair_design_free 1
+# Repair slew with a margin at global routing, since the routed wires came
+# out longer: 152 pins over the limit at sign-off in run r13
+set route_repair_options {-slew_margin 20 -cap_margin 10}
 # No blocked margin around the partitions: two gcells on each side took a
 # third of every 12 um channel and sent the channel nets round the partitions
 set macro_extension 0

@@ -1,50 +1,6 @@
 # Port register clock balance
 
-# Find the registers behind the ports, through buffers and gates; a
-# synchronous reset puts a gate between port and register
-proc port_register_clock_pins {patterns} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach name [ports_matching $patterns] {
-    set bterm [$block findBTerm $name]
-    if { [$bterm getNet] == "NULL" } {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list [$bterm getNet]]
-    set seen [dict create]
-    while { [llength $pending] > 0 } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if { [dict exists $seen [$net getName]] } {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] == $forward } {
-          continue
-        }
-        set inst [$iterm getInst]
-        if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-          lappend registers [$inst getName]
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isOutputSignal] == $forward && [$other getNet] != "NULL" \
-               && [[$other getNet] getSigType] ni {POWER GROUND} } {
-            lappend pending [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  # Sort by name, so that the groups are visited in the same order every run
-  set pins {}
-  foreach name [lsort -unique $registers] {
-    lappend pins [[$block findInst $name] findITerm CLK]
-  }
-  return $pins
-}
+source flow/scripts/port_registers.tcl
 
 proc pin_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -136,6 +92,48 @@ set target [expr {$total / $count}]
 set arrivals [lmap iterm $clock_pins {pin_arrival $iterm}]
 utl::info FLW 761 [format "%d port registers, clock arrivals %.1f to %.1f, mean of %d %s registers %.1f." \
   [llength $clock_pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $count $balance_clock $target]
+
+# Delay each port tree at its root until its latest register reaches the
+# mean, keeping the nearer of the last two stage counts; the passes below
+# then delay its early leaves
+if { [info exists port_tree_roots] } {
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  dict for {group root} $port_tree_roots {
+    set pins [dict get $port_tree_sinks $group]
+    set root_input [$root findITerm A]
+    set feed [$root_input getNet]
+    $feed setDoNotTouch 0
+    set stages 0
+    set previous_error ""
+    while { 1 } {
+      estimate_parasitics -placement
+      set latest [tcl::mathfunc::max {*}[lmap iterm $pins {pin_arrival $iterm}]]
+      set error [expr {$latest - $target}]
+      utl::info FLW 765 [format "Port tree %s: %d delay stages, latest arrival %.1f against %.1f." $group $stages $latest $target]
+      if { $error >= 0 || $stages >= $clock_delay_limit } {
+        break
+      }
+      incr balance_index
+      set buffer [odb::dbInst_create [ord::get_db_block] $delay_master "port_clock_balance_$balance_index"]
+      set output [odb::dbNet_create [ord::get_db_block] "port_clock_balance_net_$balance_index"]
+      $output setSigType CLOCK
+      $buffer setLocation {*}[$root getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$root_input getNet]
+      $root_input disconnect
+      [$buffer findITerm Y] connect $output
+      $root_input connect $output
+      incr stages
+      set previous_error $error
+    }
+    if { $stages > 0 && abs($previous_error) < abs($error) } {
+      remove_clock_stage [$root_input getNet]
+      estimate_parasitics -placement
+      utl::info FLW 766 [format "Port tree %s: kept %d delay stages, off by %.1f." $group [expr {$stages - 1}] $previous_error]
+    }
+    $feed setDoNotTouch 1
+  }
+}
 
 # Delay each early group of port registers by one buffer stage a pass.
 # Where a stage oversteps, the nearer of the two arrivals is kept.

@@ -37,9 +37,17 @@ if { [info exists clock_unbalance_ratio] } {
 if { [info exists clock_trunk_port] } {
   source flow/scripts/clock_trunk.tcl
 }
+# Take the port registers off the clock where the level gives them trees of
+# their own
+if { [info exists clock_port_groups] } {
+  source flow/scripts/clock_port_trees.tcl
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$cts_options
+if { [info exists clock_port_groups] } {
+  build_port_trees
+}
 
 # Hang each macro clock pin on the nearest register leaf net
 proc leaf_nets {root_net} {

@@ -20,14 +20,17 @@ report_worst_slack -min
 # Repair on routed estimates, then route the changes
 # Free the test controls first where the level asks for it: repair passes
 # over constant nets, and the top's scan enable spans the die
+if { ![info exists route_repair_options] } {
+  set route_repair_options {}
+}
 if { [info exists repair_design_free] && $repair_design_free } {
   read_constraints free
   estimate_parasitics -global_routing
-  repair_design -verbose
+  repair_design -verbose {*}$route_repair_options
   read_constraints
   estimate_parasitics -global_routing
 } else {
-  repair_design -verbose
+  repair_design -verbose {*}$route_repair_options
 }
 repair_timing -setup -verbose
 foreach mode [hold_repair_modes] {
