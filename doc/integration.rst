@@ -113,6 +113,83 @@ copy's folder::
 
     awk -F'\t' 'NR > 1 { print $3 "  " $1 }' manifest.tsv | sha256sum -c
 
+Clocks
+------
+
+The top has two clocks, each entering on the south edge.
+
+============  ======  ======================  =======================================
+clock         pin     period                  notes
+============  ======  ======================  =======================================
+``core_clk``  south   1.0 ns (10 ns in shift)  feeds the top's registers and the eight
+                                               partitions through the top's trunk
+``ring_clk``  south   10 ns                    asynchronous to ``core_clk``; top only
+============  ======  ======================  =======================================
+
+Inside the top, ``core_clk`` runs up a buffered trunk to the centre of the
+central channel and from there to the eight partition clock pins, which all
+see the same number of stages and the same wire. Each partition's registers
+see their clock, on average, 466.5 ps after the partition pin at SS, 333.4
+ps at TT and 257.8 ps at FF (routed partition, run r13; the partition's
+views carry this as ``max_clock_tree_path``). The top's own registers are
+delayed to match the partitions' registers, so the insertion delay that you
+see from the ``core_clk`` pin is that of the partitions' registers. The top's
+timing views carry it as a number, and you balance the parent's clock to
+that number for the registers that drive ``fft_*`` and receive ``eq_*``.
+
+``ring_clk`` has a tree of its own and no relation to ``core_clk``. Every
+signal between the two domains passes a synchronizer or the configuration
+transfer handshake (specification, Configuration transfer), so you need no
+timing between the two clocks.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and
+synchronized inside the top. Hold each low for at least its minimum length.
+
+==============  ===================================================
+reset           minimum assertion
+==============  ===================================================
+``core_rst_n``  16 ``core_clk`` cycles
+``ring_rst_n``  4 ``ring_clk`` cycles and 16 ``core_clk`` cycles
+==============  ===================================================
+
+Either reset can be asserted alone. The specification (Clocks and resets)
+describes what each does. FFT bins and ring frames sent while a domain is
+in reset are ignored, so you need not stop the FFT or the ring around a
+reset.
+
+Port budgets
+------------
+
+The budgets count from the clock at the top's port registers, which the
+top's trees bring to one arrival (port skew limit of 50 ps).
+
+=================  ==========  ===================================================
+ports              clock       budget outside the top
+=================  ==========  ===================================================
+``fft_*``          core_clk    input delay up to 450 ps, with a BUFx2 driver
+``eq_*``           core_clk    output delay up to 400 ps, into 10 fF
+``ring_in_*``      ring_clk    input delay up to 5 ns
+``ring_out_*``     ring_clk    output delay up to 5 ns
+``scan_*``         both        10 ns shift clock; ``scan_en`` and ``test_mode``
+                               held in functional mode
+=================  ==========  ===================================================
+
+Pins
+----
+
+The FFT buses enter on the west edge, chains 4 to 7 in the lower half and 0
+to 3 in the upper half, each chain's ``fft_valid``, ``fft_first`` and 32
+data bits together, with ``fft_frame`` at the top. The equalizer buses leave
+on the east edge in the same order, below the keep-out. The clocks, resets,
+scan and test pins are on the south edge under the central channel, the ring
+pins at the south edge's east end. Every signal pin is on M4 (west and east)
+or M5 (south). ``LEVEL.pins.csv`` in the hand-off package gives each pin's
+edge, layer and centre as built, and ``build/LEVEL/pin_order.tsv`` the order
+that the floorplan stage wrote.
+
 Timing views
 ------------
 
@@ -138,6 +215,17 @@ partitions. The static drop limit of 3% is shared as 0.5% inside a partition
 and 2.5% in the top, with every SRAM taken as active at 3 mW. The SRAM's
 power and timing come from its typical view only, so the power and drop
 figures are estimates.
+
+Estimates
+---------
+
+The SRAM has only a typical timing and power view. Every figure that rests
+on it is an estimate: the SRAM paths at SS and FF (timed with a 10% derate
+in place of 5%), the power at every corner and the static drop. The
+partition's timing views at the top are abstracts of the routed partition,
+so the top's own sign-off times the partitions through their views; flat
+timing across both levels (``make flat-timing``) is the check of the
+boundary.
 
 The keep-out
 ------------

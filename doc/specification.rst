@@ -590,6 +590,34 @@ partitions no longer fit in it. The keep-out has a placement blockage and routin
 The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry the
 top's supply mesh.
 
+Each FFT and equalizer bus passes three register stages between its edge
+ports and its partition's pins. The floorplan stage places every stage and
+its reset register before the global placer runs, and fixes them: the edge
+stage in the edge channel beside its ports, the partition stage in the
+channel beside the partition's pins, and the middle stage in a 40 um box
+halfway along the bus's path. A bus from column 0 runs along the west
+channel. The others run along the north channel (top row) or the south
+channel (bottom row), as the edge ports are ordered, and up or down the
+vertical channel beside their partition. The equalizer buses of the top row
+turn down the channel west of the keep-out column. Soft placement blockages
+keep the global placer's other cells out of the three vertical channels
+between the columns.
+
+Each of these rules comes from a failed run. Left to the placer, the middle
+stage went to both ends of its bus, up to 420 um apart, and its reset
+register reached neither end in a cycle (run r13). A region for each box
+stopped the global placer (GPL-0304), so the registers are placed directly.
+With only the middle stages placed, in the central channel, the placer put
+the outer stages and other cells in the next vertical channel over at the
+same height. A partition leaves no horizontal layer free above it, so those
+wires had to go round it, and global routing detoured them through the
+central channel until it had no overflow: 596.5 mm of wire, -2,968 ps of
+setup and -1,341 ps of hold before repair, the hold from detoured clock nets
+(run r14). With every stage placed, the outer channels taken and the
+vertical channels blocked, global routing on the same netlist and views had
+no overflow after 1 min 43 s, 539.7 mm of wire, and -198 ps of setup and
+-64 ps of hold before repair (probe p04).
+
 RTL freeze
 ----------
 
@@ -677,14 +705,29 @@ registers behind the root, and the arms and branches to the partition pins
 are built after the tree, out of its sight. The trunk's buffers and nets are
 then marked so that no repair step resizes or rebuffers them.
 
+The port registers of the FFT inputs and of the equalizer outputs get
+trees of their own. The tree builder centres its clusters on the partitions,
+so it reached the edge strips with long leaf nets from buffers in the
+central channel, and the port registers came up to 100 ps after the mean
+(run r13). Before the tree builder runs, the flow takes the port registers
+off the clock. After it, each group (the west group of FFT registers, the
+east group of equalizer registers) gets a tree that splits the registers at
+the middle of their longer side until every part holds at most 16
+registers within 20 um, with each parent buffer (BUFx12f) midway between its
+children and a BUFx8 at every leaf. The group's root is fed from the centre
+of the trunk, along the central channel and then along the group's channel,
+buffered every 60 um.
+
 The top's registers hang on a root buffer at the centre, fed from the end of
 the riser. After the tree, delay stages (BUFx4, one at a time) are added
 between the centre and the register root until the top's mean register
 arrival reaches the mean arrival at the partition pins plus the partition's
 mean register latency, and the count that comes nearer is kept. The
 partition's latency is written beside its timing views, from the routed
-partition at each corner. Port registers are then brought to the top's mean
-(the port balance step), as before.
+partition at each corner. Delay stages are then added at each port tree's
+root until its latest register reaches the top's mean register arrival, and
+the port balance step delays each early leaf by further BUFx4 stages until it
+is within 10 ps of the mean.
 
 The partitions' own insertion could be lowered by taking the clock gates and
 the SRAM clock buffers closer to the root of their tree, and by fewer, larger

@@ -3,15 +3,21 @@
 # Each FFT and equalizer bus runs through three register stages between its
 # edge ports and its partition's pins. Left free, the placer put the bits of
 # one stage at both ends of the bus, 420 um apart, so the stage's reset
-# register could reach neither end in a cycle (run r13). The ports and the
-# partition pins hold the outer stages; the middle stage and its reset
-# register are placed in a box halfway along the bus's channels. The top row's
-# buses take the north half of the central channel, the bottom row's the
-# south half, so that no two boxes overlap.
+# register could reach neither end in a cycle (run r13), and with only the
+# middle stage placed it put the outer stages in the next channel over, so
+# that their wires crossed a partition, which has no free horizontal layer
+# (run r14). Each stage and its reset register are therefore placed in a box
+# on the bus's path: the edge stage beside the ports, the partition stage
+# beside the pins, and the middle stage halfway along the channels. The top
+# row's buses run along the north channel and the bottom row's along the
+# south channel, as their ports are placed; through the central channel they
+# crowded it, and global routing detoured its nets around the partitions.
 
 set half_channel [expr {$channel / 2.0}]
-set central_y [expr {$bottom_y + $chain_height + ($top_y - $bottom_y - $chain_height) / 2.0}]
+set north_y [expr {($top_y + $chain_height + $die_height - $core_margin) / 2.0}]
+set south_y [expr {($core_margin + $bottom_y) / 2.0}]
 set east_strip_x [expr {$die_width - $keepout / 2.0}]
+set keepout_x [expr {$die_width - $keepout}]
 set stage_reach 20.0
 set lane_width [expr {$channel / 4.0}]
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -106,7 +112,7 @@ proc hold_in_box {name box registers} {
   set rows {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if { [$row_box yMin] >= $y1 && [$row_box yMax] <= $y2 && [$row_box xMin] <= $x1 && [$row_box xMax] >= $x2 } {
+    if { [$row_box yMin] >= $y1 && [$row_box yMax] <= $y2 && [$row_box xMin] < $x2 && [$row_box xMax] > $x1 } {
       lappend rows [list [$row_box yMin] $row]
     }
   }
@@ -117,7 +123,9 @@ proc hold_in_box {name box registers} {
     lassign $item row_y row
     set site_width [[$row getSite] getWidth]
     lassign [$row getOrigin] origin_x origin_y
-    set x [expr {$origin_x + int(ceil(($x1 - $origin_x) / double($site_width))) * $site_width}]
+    set row_box [$row getBBox]
+    set x [expr {$origin_x + int(ceil((max($x1, [$row_box xMin]) - $origin_x) / double($site_width))) * $site_width}]
+    set end [expr {min($x2, [$row_box xMax])}]
     while { [llength $pending] > 0 } {
       set inst [$block findInst [lindex $pending 0]]
       if { $inst == "NULL" } {
@@ -125,7 +133,7 @@ proc hold_in_box {name box registers} {
       }
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]
-      if { $x + $width > $x2 } {
+      if { $x + $width > $end } {
         break
       }
       set blocked 0
@@ -169,7 +177,7 @@ foreach inst $chains {
   set west_x [expr {[$box xMin] / double($dbu)}]
   set east_x [expr {[$box xMax] / double($dbu)}]
   set stage "g_chain\\\[$chain\\\]"
-  set central_lane [expr {$chain < 4 ? $central_y + $lane_width : $central_y - $lane_width}]
+  set outer_y [expr {$chain < 4 ? $north_y : $south_y}]
 
   # FFT bus: ports on the west edge to the partition's west pins
   set ports [list "fft_valid\[$chain\]" "fft_first\[$chain\]"]
@@ -182,9 +190,15 @@ foreach inst $chains {
     set path [list [list 0 $port_y] [list $half_channel $port_y] [list $half_channel $pin_y] [list $west_x $pin_y]]
   } else {
     set lane [expr {$west_x - $half_channel}]
-    set path [list [list 0 $port_y] [list $half_channel $port_y] [list $half_channel $central_lane] \
-      [list $lane $central_lane] [list $lane $pin_y] [list $west_x $pin_y]]
+    set path [list [list 0 $port_y] [list $half_channel $port_y] [list $half_channel $outer_y] \
+      [list $lane $outer_y] [list $lane $pin_y] [list $west_x $pin_y]]
   }
+  incr held [hold_in_box fft_edge_$chain [list $core_margin [expr {$port_low - 5}] [expr {$channel - 1}] [expr {$port_high + 5}]] \
+    [concat [bit_names edge_fft_data [expr {32 * $chain}] 32] [list "edge_fft_valid\\\[$chain\\\]_reg" \
+      "edge_fft_first\\\[$chain\\\]_reg" "${stage}.g_stage\\\[0\\\].u_fft_reset.data_out_reg"]]]
+  incr held [hold_in_box fft_partition_$chain [list [expr {$west_x - $channel + 1}] [expr {$pin_low - 5}] [expr {$west_x - 1}] [expr {$pin_high + 5}]] \
+    [concat [bit_names chain_fft_data [expr {32 * $chain}] 32] [list "chain_fft_valid\\\[$chain\\\]_reg" \
+      "chain_fft_first\\\[$chain\\\]_reg" "${stage}.g_stage\\\[2\\\].u_fft_reset.data_out_reg"]]]
   incr held [hold_in_box fft_middle_$chain [path_middle_box $path] \
     [concat [bit_names ${stage}.fft_stage_data 68 34] [list "${stage}.g_stage\\\[1\\\].u_fft_reset.data_out_reg"]]]
 
@@ -198,11 +212,40 @@ foreach inst $chains {
   set lane [expr {$east_x + $half_channel}]
   if { $column == 3 } {
     set path [list [list $east_x $pin_y] [list $lane $pin_y] [list $lane $port_y] [list $die_width $port_y]]
+  } elseif { $chain < 4 } {
+    set last_lane [expr {$keepout_x - $half_channel}]
+    set path [list [list $east_x $pin_y] [list $lane $pin_y] [list $lane $outer_y] \
+      [list $last_lane $outer_y] [list $last_lane $port_y] [list $die_width $port_y]]
   } else {
-    set path [list [list $east_x $pin_y] [list $lane $pin_y] [list $lane $central_lane] \
-      [list $east_strip_x $central_lane] [list $east_strip_x $port_y] [list $die_width $port_y]]
+    set path [list [list $east_x $pin_y] [list $lane $pin_y] [list $lane $outer_y] \
+      [list $east_strip_x $outer_y] [list $east_strip_x $port_y] [list $die_width $port_y]]
   }
+  incr held [hold_in_box eq_partition_$chain [list [expr {$east_x + 1}] [expr {$pin_low - 5}] [expr {$east_x + $channel - 1}] [expr {$pin_high + 5}]] \
+    [concat [bit_names ${stage}.eq_stage_data 33 33] [list "${stage}.g_stage\\\[0\\\].u_eq_reset.data_out_reg"]]]
+  incr held [hold_in_box eq_edge_$chain [list [expr {$die_width - $core_margin - $channel + 2}] [expr {$port_low - 5}] [expr {$die_width - $core_margin}] [expr {$port_high + 5}]] \
+    [concat [bit_names eq_data [expr {32 * $chain}] 32] [list "eq_valid\\\[$chain\\\]_reg" \
+      "${stage}.g_stage\\\[2\\\].u_eq_reset.data_out_reg"]]]
   incr held [hold_in_box eq_middle_$chain [path_middle_box $path] \
     [concat [bit_names ${stage}.eq_stage_data 66 33] [list "${stage}.g_stage\\\[1\\\].u_eq_reset.data_out_reg"]]]
 }
-utl::info FLW 747 "Bus stages: $held middle-stage registers placed and fixed on their buses."
+utl::info FLW 747 "Bus stages: $held registers placed and fixed on their buses."
+
+# Keep the global placer's other cells out of the channels between the
+# columns beside the partitions: a cell there joined to one in the next
+# channel at the same height has no horizontal layer across the partition
+# between them. The bus stages are placed already, and later repair may
+# still use the channels.
+set soft 0
+foreach inst $chains {
+  set box [$inst getBBox]
+  foreach other $chains {
+    set other_box [$other getBBox]
+    if { [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax] \
+         && [$other_box xMin] - [$box xMax] < 2 * $channel * $dbu } {
+      set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]]
+      $blockage setSoft
+      incr soft
+    }
+  }
+}
+utl::info FLW 749 "Bus stages: $soft soft blockages in the channels between partitions."
