@@ -51,11 +51,13 @@ module pnc_top_tb;
     localparam integer SWEEP_OFFSETS = 10;
     localparam integer SAME_CYCLE_OFFSET = 5;
 
-    // Second clear of the same flag, its data word 3 to 5 ring cycles after the first one's. Three is the
-    // closest that two frames allow. The handshake of the RTL ends six ring cycles after the first data
-    // word, against eight in the interface, so gaps 6 and 7 start a new clear and are left out.
+    // Second clear of the same flag, its data word a gap of ring cycles after the first one's. Three is
+    // the closest that two frames allow. The acknowledge returns six ring cycles after the first data
+    // word, so gaps 3 to 5 are merged with the first clear and gaps 6 and 7 start a new one.
     localparam integer MERGE_GAP_FIRST = 3;
     localparam integer MERGE_GAP_LAST = 5;
+    localparam integer NEW_CLEAR_GAP_FIRST = 6;
+    localparam integer NEW_CLEAR_GAP_LAST = 7;
 
     // Symbols that follow each other closely, and the wait for outputs that must not come
     localparam integer CLOSE_SLOT = 1700;
@@ -1300,11 +1302,20 @@ module pnc_top_tb;
 
             // A second clear before the acknowledge is merged with the first, so a later event stays
             for (k = MERGE_GAP_FIRST; k <= MERGE_GAP_LAST; k = k + 1) begin
-                merged_clear(k);
+                second_clear(k, 1'b1);
             end
             if (!failed) begin
                 $display("second clears %0d to %0d ring cycles after the first are merged", MERGE_GAP_FIRST,
                          MERGE_GAP_LAST);
+            end
+
+            // A second clear after the acknowledge starts a new one and clears the later event
+            for (k = NEW_CLEAR_GAP_FIRST; k <= NEW_CLEAR_GAP_LAST; k = k + 1) begin
+                second_clear(k, 1'b0);
+            end
+            if (!failed) begin
+                $display("second clears %0d to %0d ring cycles after the first start a new clear",
+                         NEW_CLEAR_GAP_FIRST, NEW_CLEAR_GAP_LAST);
             end
 
             // A clear after the handshake has ended acts again
@@ -1357,10 +1368,13 @@ module pnc_top_tb;
     endtask
 
     // Clear the misaligned-first flag of chain 4, raise it again by an event one ring cycle after the
-    // clear's data word, and write the clear again with its data word a gap of ring cycles after the first
-    task automatic merged_clear(input integer gap);
+    // clear's data word, and write the clear again with its data word a gap of ring cycles after the first.
+    // A merged second clear leaves the flag set, and one that starts a new clear leaves only short.
+    task automatic second_clear(input integer gap, input reg merged);
         reg [15:0] data;
+        reg [15:0] expected;
         begin
+            expected = merged ? (MISALIGNED_FIRST | SHORT) : SHORT;
             lone_first(4);
             idle_ring(RING_SETTLE);
             frame_data_time = 0.0;
@@ -1379,11 +1393,13 @@ module pnc_top_tb;
             ring_write(CHAIN_STATUS + 4, MISALIGNED_FIRST);
             idle_ring(STICKY_WAIT);
             ring_read(CHAIN_STATUS + 4, data);
-            if (data !== (MISALIGNED_FIRST | SHORT)) begin
-                fail($sformatf("ring cycle %0d: second clear %0d ring cycles after the first: chain 4 status %h",
-                               ring_cycle, gap, data));
-            end else begin
+            if (data !== expected) begin
+                fail($sformatf("ring cycle %0d: second clear at gap %0d: chain 4 status %h, expected %h", ring_cycle,
+                               gap, data, expected));
+            end else if (merged) begin
                 $display("second clear %0d ring cycles after the first: merged", gap);
+            end else begin
+                $display("second clear %0d ring cycles after the first: new clear", gap);
             end
             core_reset();
             idle_core(RESET_SETTLE);
