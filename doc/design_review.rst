@@ -235,3 +235,81 @@ architecture, so it was reviewed on the same terms before it was built.
      - low
      - The specification gives the frozen figures and how they follow.
      - ``check_floorplan`` (die and channels)
+
+Port tree and bus stage review
+------------------------------
+
+The port registers' own clock trees and the fixed bus stages (specification,
+"Floorplan" and "Clock distribution") changed the clock and floorplan plan,
+so they were reviewed on the same terms. The review came after probe p04,
+which had already built both, and before any routed run of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PT-1
+     - Only the edge stages are on the port trees. The middle stages in the
+       outer channels and every stage of column 0 stay on the register tree,
+       whose leaves reach the edge strips late (up to 100 ps in run r13). A
+       middle stage can launch about 90 ps late on the longest hops, and at
+       FF a column 0 edge stage and its middle stage a few microns apart
+       need about 86 ps of hold repair on every bit.
+     - medium
+     - Open. Putting every fixed bus stage on a group tree is the next
+       change to the clock; until then hold repair covers the FF case.
+     - top sign-off hold and setup; flat timing at FF
+   * - PT-2
+     - The root delay stops when the latest register reaches the mean, so a
+       group lands up to one BUFx4 stage (about 20 ps) late, while the
+       register root keeps the nearer count. The per-leaf step only adds
+       delay, and the balance is judged at SS only, so the FF scaling of the
+       added stages comes on top.
+     - medium
+     - Open. Keep the nearer count at the root too and check port skew at
+       FF. p04 gave 16.6 ps early to 19.1 ps late at the clock-tree stage.
+     - top sign-off port skew at SS, TT and FF
+   * - PT-3
+     - The sequencer reads the FFT edge stage, now fixed at the west edge,
+       from near the middle of the die (279 um or more), and clock gates sit
+       high in the tree with their clock early. The bus budget covers
+       neither path.
+     - medium
+     - Open. p04 showed exactly this path as its worst at global routing
+       (-77.2 ps, ``edge_fft_first[0]_reg`` to a clock-gate enable).
+       Feeding the sequencer from a register beside it needs an RTL change
+       with its cycle count adjusted.
+     - top sign-off setup
+   * - PT-4
+     - A parent buffer midway between its children drives both branches, up
+       to 120 um of wire in all, and the trunk's centre buffer now also
+       drives both port-tree feeds, against the plan's own rule of 60 um a
+       stage. Slew failing was not shown.
+     - low
+     - Open. Give each branch its own buffer at the parent and the feeds
+       their own buffer at the centre.
+     - top sign-off clock slew
+   * - PT-5
+     - The text gave r13's late port registers as "up to 100 ps" in one
+       place and 86.5 ps in another, and the route of each bus was not
+       stated for column 0's equalizer buses and the top row's equalizer
+       buses beside the keep-out.
+     - low
+     - The specification states the route of each bus. The two r13 figures
+       are of different stages (clock-tree stage and sign-off).
+     - documents
+   * - PT-6
+     - 11.875 um is not a whole number of 0.054 um sites, so the partition
+       origins may lie off the site grid, and the keep-out column comes out
+       1 nm short of 80 um.
+     - low
+     - No change. The floorplan stage snaps each step to the site grid and
+       ``place_macro`` moves each partition by a few nanometres onto the
+       tracks; ``check_floorplan`` passes on the placed die (channels at
+       most 12 um, keep-out free).
+     - ``check_floorplan``

@@ -595,11 +595,14 @@ ports and its partition's pins. The floorplan stage places every stage and
 its reset register before the global placer runs, and fixes them: the edge
 stage in the edge channel beside its ports, the partition stage in the
 channel beside the partition's pins, and the middle stage in a 40 um box
-halfway along the bus's path. A bus from column 0 runs along the west
-channel. The others run along the north channel (top row) or the south
-channel (bottom row), as the edge ports are ordered, and up or down the
-vertical channel beside their partition. The equalizer buses of the top row
-turn down the channel west of the keep-out column. Soft placement blockages
+halfway along the bus's path. The FFT buses of column 0 run along the west
+channel, and the equalizer buses of column 3 along the channel east of
+their partition and across the east strip. Every other bus runs from its
+partition's pins up or down the vertical channel beside it to the north
+channel (top row) or the south channel (bottom row), as the edge ports are
+ordered, and along it to the west channel or the east strip. The top row's
+equalizer buses turn down the channel west of the keep-out column, since
+the north channel ends at the keep-out. Soft placement blockages
 keep the global placer's other cells out of the three vertical channels
 between the columns.
 

@@ -35,6 +35,10 @@ r13    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7
 r13    pnc_top     clock tree  -1.1    n/a       +2.0      n/a       n/a       n/a       trunk to the partitions; 2,804 hold buffers
 r13    pnc_top     global rt.  -170    -170      -87.9     0         n/a       n/a       20 hold buffers for 340 endpoints (shift at 1 ns)
 r13    pnc_top     sign-off    -76     -2,909    -73.9     0         0         3,666     routed in 43 iterations; IR 1.41%, DRC and crossings pass
+r14    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS, new machine, figures equal r13
+r14    pnc_top     clock tree  +36.1   0         n/a       n/a       n/a       n/a       port trees: port registers 902.6-940.7 ps, mean 922.5
+r14    pnc_top     global rt.  -2,968  n/a       -1,341    0         n/a       n/a       30 min of detours round the partitions; stopped
+p04    pnc_top     global rt.  -77.2   -153.6    n/a       0         n/a       n/a       all bus stages placed: 1 min 43 s, 539.7 mm
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -42,11 +46,13 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r06_partition_routed.rst``, ``r07_partition_signoff.rst``, ``r08_top_first_route.rst``,
 ``r09_partition_rebuilt.rst``, ``r10_top_channels.rst``, ``r11_top_routed.rst``,
 ``r12_top_reset_grid_clock.rst``, ``p02_flat_timing_missing_parasitics.rst``,
-``p03_frozen_die_check.rst``, ``r13_clock_trunk.rst``;
+``p03_frozen_die_check.rst``, ``r13_clock_trunk.rst``,
+``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``;
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r13, routed and filled, partitions as their abstracts), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
-``pnc_top_cts_cells.png`` (r13 after its clock tree): cell density, macros and clock nets.
+``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
+clock tree): cell density, macros and clock nets.
 ``signoff.csv`` is the sign-off's own record of the partition's passing run.
 
 The continuous-integration run of commit 7bb4140 took 18.8 minutes in a clean

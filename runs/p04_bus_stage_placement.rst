@@ -1,0 +1,72 @@
+p04: every bus stage placed, buses along the outer channels
+===========================================================
+
+Probe p04 ran the top's floorplan, placement, clock tree and route stages of
+commit 47412eb in a build folder of its own (``build_p``), on run r14's
+synthesized netlist and the partition's routed views, copied in. The
+floorplan stage now places and fixes every stage of every bus (specification,
+Floorplan), takes the buses along the north and south channels, and puts
+soft blockages in the three channels between the columns.
+
+Placement
+---------
+
+Global routing of the placed design with two rounds (``-allow_congestion``)
+compares the three placements:
+
+==========================================  ==========  ==========  ============
+placement                                   overflow    nets        wire, 2 rounds
+==========================================  ==========  ==========  ============
+r14: middle stages in the central channel   25,914      182         427.5 mm
+all stages, buses in the central channel    29,597      136         459.9 mm
+p04: all stages, outer channels, blockages  10,904      67          507.0 mm
+==========================================  ==========  ==========  ============
+
+The nets that still overflow in p04 are mostly repair buffers whose two ends
+the placer left in channels on either side of a partition.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0782] Port tree west: 273 registers, 61 buffers, root at (86.0, 162.7) um.
+   [INFO FLW-0782] Port tree east: 264 registers, 49 buffers, root at (643.1, 141.9) um.
+   [INFO FLW-0773] Register tree delay: kept 4 stages, off by -6.3.
+   [INFO FLW-0762] Pass 7: 0 groups moved, 101 stages in all, arrivals 883.4 to 919.1.
+   [INFO RSZ-0032] Inserted 2584 hold buffers.
+
+The port registers lie from 16.6 ps before to 19.1 ps after the registers'
+mean of 900.0 ps. Setup repair in func stopped at -121 ps on the enable of
+one clock gate (``_23221_/ENA``), from ``edge_fft_first[0]_reg`` at the west
+edge, whose clock comes from a port tree at 919 ps, to a gate whose clock
+arrives at 571 ps, high in the register tree. The scan stitch has one hop of
+930 um in chain 18, from the south-west corner to the east strip, which the
+stage's functional repair buffers.
+
+``runs/p04_top_cts_cells.png`` shows the placement after the clock tree: the
+stage boxes along the west and east edges and the outer channels, the port
+trees along the edges, and the register tree in the central channel.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 539743 um
+   [INFO GRT-0303] Global routing runtime = 00:01:43
+   worst slack max -198.23
+   worst slack min -64.26
+
+================================  ===============  ===============
+route stage, before repair        r14              p04
+================================  ===============  ===============
+global routing time               30 min           1 min 43 s
+overflow left                     0                0
+wire                              596.5 mm         539.7 mm
+setup, SS, func                   -2,968.4 ps      -198.2 ps
+hold                              -1,340.9 ps      -64.3 ps
+================================  ===============  ===============
+
+Repair added 683 buffers for slew and capacitance, and setup repair stopped
+at -77.2 ps on the same clock-gate enable (3 endpoints, RSZ-0062).

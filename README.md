@@ -22,43 +22,52 @@ cell density, the macros and the clock nets of each level (`make pictures`).
 
 The design is **not signed off**: the partition is, the top is not.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r13, on the flow of commits
-a5afc8a to c31c968, rebuilt on a new machine with figures equal to runs r07 and
-r09): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps,
-static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan chains
-flush on the final netlist.
+The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r14, on the flow of
+commit a60338c, rebuilt on a new machine with figures equal to runs r07, r09
+and r13): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1
+ps, static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan
+chains flush on the final netlist, and `make handoff-chain` writes its
+hand-off package.
 
-The top, `pnc_top`, of run r13 (RTL of commit 59ec96a, stages of commits
-a5afc8a to c31c968) is routed with 0 router violations and streamed to GDS.
-Its partition pins now hang on a balanced clock trunk, and its register tree
-is delayed to the partitions' registers (`runs/r13_clock_trunk.rst`). Its
-full sign-off run gives SIGNOFF FAIL. Bench, mutants, coverage, equivalence,
-gate-level simulation, crossings, DRC, the static drop (1.41% on each rail, an
-estimate on the typical SRAM model), LVS, routing and placement pass. Open
-are setup -76.2 ps at SS, hold -73.9 ps at FF on scan inputs, port skew
-86.5 ps, clock slew 63.9 ps on 8 pins and 152 slew misses. DRC passes, the
-V6 spacing markers of r11 gone. The top's 20 scan chains flush on its final netlist. Flat timing runs
-and fails (-257.5 ps setup, -73.9 ps hold). Every open item is in
-`signoff/pending` with its figure. The RTL is frozen at commit 164252c (with
-the bus-stage resets of commit 59ec96a), and both dies are fixed figures of
-the floorplan stages.
+The top, `pnc_top`, was last signed off in run r13 (RTL of commit 59ec96a,
+stages of commits a5afc8a to c31c968): routed with 0 router violations and
+streamed to GDS, SIGNOFF FAIL. Bench, mutants, coverage, equivalence,
+gate-level simulation, crossings, DRC, the static drop (1.41% on each rail,
+an estimate on the typical SRAM model), LVS, routing and placement pass.
+Open are setup -76.2 ps at SS, hold -73.9 ps at FF on scan inputs, port
+skew 86.5 ps, clock slew 63.9 ps on 8 pins and 152 slew misses. The top's 20
+scan chains flush on its final netlist. Flat timing runs and fails (-257.5
+ps setup, -73.9 ps hold). Every open item is in `signoff/pending` with its
+figure. The RTL is frozen at commit 164252c (with the bus-stage resets of
+commit 59ec96a), and both dies are fixed figures of the floorplan stages.
 
-Changed after run r13 and not yet in a routed run: the top repairs hold in
-functional mode and in shift mode at 10 ns (commit 27196a2), which targets
-the hold misses above. The ECO stage (`make eco-top`) ran on r13 up to its
-routing and was stopped by the kernel for memory.
+Changed since r13, and not yet through a routed run:
+
+- Hold is repaired in functional mode and in shift mode at 10 ns (commit
+  27196a2), for the hold misses on scan inputs.
+- The port registers have clock trees of their own (commit a60338c). At the
+  clock-tree stage of probe p04 they lie from 16.6 ps before to 19.1 ps after
+  the registers' mean (r13: 38 ps before to 100 ps after).
+- Every bus stage is placed by the floorplan stage on its bus's path, the
+  buses run along the outer channels, and soft blockages keep other cells out
+  of the channels between the columns (commit 47412eb). Run r14, with only
+  the middle stages placed, was stopped at global routing after 30 minutes
+  of detours round the partitions (-2,968 ps setup before repair); probe p04
+  routed globally in under 2 minutes with -77.2 ps setup after repair, on one
+  clock-gate enable (`runs/p04_bus_stage_placement.rst`).
+- The route stage repairs slew with a 20% margin at global routing.
+
+The ECO stage (`make eco-top`) ran on r13 up to its routing and was stopped
+by the kernel for memory.
 
 Known weaknesses, besides the pending items:
 
-- The top's scan stitch still has 12 hops across a partition in 4,734 flops
-  (longest 232 um), because the path is planned between leaf drivers and a
-  leaf's flops can lie 20 um away.
-- The top's register tree crowds its buffers into the central channel and
-  reaches the edge strips with long leaf nets (`runs/pnc_top_cts_cells.png`),
-  so port registers spread from 38 ps before to 100 ps after the mean. The
-  balance step only delays early ones.
-- The equalizer output registers are not held within 30 um of the east edge
-  by a fence, since placement regions diverged (r10).
+- The top's scan stitch has hops across a partition (14 in r14, longest
+  481 um; one hop of 930 um in p04), because the tour between leaf clock nets
+  can strand its end far from the leaves it has left.
+- In p04 the worst setup path at global routing runs from a west-edge port
+  register, late on its port tree, to the enable of a clock gate high in the
+  register tree (-77.2 ps after repair).
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
 - The top's hand-off (`make handoff-top`) has not run; the partition's has.
@@ -71,8 +80,8 @@ Known weaknesses, besides the pending items:
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07 |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and with the synthesized partition netlist; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 |
-| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13 |
-| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13 |
+| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14 |
+| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14 |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
 | partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.20% (estimate, typical SRAM model) | r07 |
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
@@ -90,10 +99,10 @@ Known weaknesses, besides the pending items:
 
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
-partition's figures are from its sign-off run r07 (RTL of commit c3e8086,
-stages of commit 8d52a0e); its gate-level runs pass there. The top's are from
-its sign-off run r11 (RTL of commit 164252c, stages of commit 8c81460), on
-extracted wires.
+partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
+stages of commit 8d52a0e), r13 and r14, which gave the same figures; its
+gate-level runs pass there. The top's are from its sign-off run r13 (RTL of
+commit 59ec96a, stages of commits a5afc8a to c31c968), on extracted wires.
 
 ## Tools
 
