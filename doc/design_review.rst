@@ -271,8 +271,11 @@ which had already built both, and before any routed run of them.
        delay, and the balance is judged at SS only, so the FF scaling of the
        added stages comes on top.
      - medium
-     - Open. Keep the nearer count at the root too and check port skew at
-       FF. p04 gave 16.6 ps early to 19.1 ps late at the clock-tree stage.
+     - The root already keeps the nearer of its last two counts, as the
+       register root does, and each leaf keeps the nearer of its last two;
+       the specification now says so. Sign-off reads port skew at SS, TT and
+       FF. p04 gave 16.6 ps early to 19.1 ps late at SS at the clock-tree
+       stage; FF is not yet measured.
      - top sign-off port skew at SS, TT and FF
    * - PT-3
      - The sequencer reads the FFT edge stage, now fixed at the west edge,

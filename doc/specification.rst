@@ -728,9 +728,10 @@ arrival reaches the mean arrival at the partition pins plus the partition's
 mean register latency, and the count that comes nearer is kept. The
 partition's latency is written beside its timing views, from the routed
 partition at each corner. Delay stages are then added at each port tree's
-root until its latest register reaches the top's mean register arrival, and
-the port balance step delays each early leaf by further BUFx4 stages until it
-is within 10 ps of the mean.
+root until its latest register reaches the top's mean register arrival,
+keeping the nearer of the last two counts, and the port balance step delays
+each leaf more than 10 ps early by further BUFx4 stages, again keeping the
+nearer of the last two counts. The balance is judged at SS.
 
 The partitions' own insertion could be lowered by taking the clock gates and
 the SRAM clock buffers closer to the root of their tree, and by fewer, larger
