@@ -261,8 +261,14 @@ which had already built both, and before any routed run of them.
        FF a column 0 edge stage and its middle stage a few microns apart
        need about 86 ps of hold repair on every bit.
      - medium
-     - Open. Putting every fixed bus stage on a group tree is the next
-       change to the clock; until then hold repair covers the FF case.
+     - Open. At the clock-tree stage of probe p04 the middle stages arrived
+       at a mean of 948 ps (FFT) and 974 ps (equalizer, latest 1,069 ps)
+       against 918 ps for all registers, so the case holds. Probe p05 put
+       every bus stage on the two port trees: each tree then spanned the
+       die, its registers spread from 662.5 to 1,026.4 ps, and the balance
+       step could only bring the early ones up to 897.7 ps, so the port
+       registers came out worse. It was not taken. Trees of their own for
+       the middle boxes of each outer channel remain to be tried.
      - top sign-off hold and setup; flat timing at FF
    * - PT-2
      - The root delay stops when the latest register reaches the mean, so a

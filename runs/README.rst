@@ -39,6 +39,7 @@ r14    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7
 r14    pnc_top     clock tree  +36.1   0         n/a       n/a       n/a       n/a       port trees: port registers 902.6-940.7 ps, mean 922.5
 r14    pnc_top     global rt.  -2,968  n/a       -1,341    0         n/a       n/a       30 min of detours round the partitions; stopped
 p04    pnc_top     global rt.  -77.2   -153.6    n/a       0         n/a       n/a       all bus stages placed: 1 min 43 s, 539.7 mm
+p05    pnc_top     clock tree  -112.1  -248.6    n/a       n/a       n/a       n/a       all bus stages on the port trees: 897.7-1,026.4 ps; not taken
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,

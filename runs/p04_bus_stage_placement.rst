@@ -70,3 +70,18 @@ hold                              -1,340.9 ps      -64.3 ps
 
 Repair added 683 buffers for slew and capacitance, and setup repair stopped
 at -77.2 ps on the same clock-gate enable (3 endpoints, RSZ-0062).
+
+Bus stages on the port trees (p05)
+----------------------------------
+
+On p04's clock-tree database the middle stages arrive late on the register
+tree: the FFT middle stages at a mean of 948.4 ps (885.2 to 990.0 ps), the
+equalizer middle stages at 973.6 ps (884.0 to 1,069.0 ps), against 918.4 ps
+for all registers, because the tree reaches the outer channels from the
+central channel. Probe p05 repeated the clock-tree stage on p04's placement
+with every bus stage added to the west and east port trees (841 and 816
+registers). Each tree then spanned most of the die, and its registers spread
+from 662.5 to 1,026.4 ps before the balance step, which can only delay early
+leaves and left them at 897.7 to 1,026.4 ps. The port registers came out
+worse than in p04 (16.6 ps early to 19.1 ps late), so the change was not
+taken (design review PT-1).
