@@ -263,7 +263,7 @@ which had already built both, and before any routed run of them.
      - medium
      - Open. At the clock-tree stage of probe p04 the middle stages arrived
        at a mean of 948 ps (FFT) and 974 ps (equalizer, latest 1,069 ps)
-       against 918 ps for all registers, so the case holds. Probe p05 put
+       against 900 ps for all registers, so the case holds. Probe p05 put
        every bus stage on the two port trees: each tree then spanned the
        die, its registers spread from 662.5 to 1,026.4 ps, and the balance
        step could only bring the early ones up to 897.7 ps, so the port

@@ -76,7 +76,7 @@ Bus stages on the port trees (p05)
 
 On p04's clock-tree database the middle stages arrive late on the register
 tree: the FFT middle stages at a mean of 948.4 ps (885.2 to 990.0 ps), the
-equalizer middle stages at 973.6 ps (884.0 to 1,069.0 ps), against 918.4 ps
+equalizer middle stages at 973.6 ps (884.0 to 1,069.0 ps), against 900.0 ps
 for all registers, because the tree reaches the outer channels from the
 central channel. Probe p05 repeated the clock-tree stage on p04's placement
 with every bus stage added to the west and east port trees (841 and 816
