@@ -267,8 +267,10 @@ which had already built both, and before any routed run of them.
        every bus stage on the two port trees: each tree then spanned the
        die, its registers spread from 662.5 to 1,026.4 ps, and the balance
        step could only bring the early ones up to 897.7 ps, so the port
-       registers came out worse. It was not taken. Trees of their own for
-       the middle boxes of each outer channel remain to be tried.
+       registers came out worse. It was not taken. Probe p06 gave the
+       middle stages of each outer channel a tree of their own, which put
+       them within 20 ps of the mean but left the partition-side stages on
+       the register tree up to 112 ps late, so it was not taken either.
      - top sign-off hold and setup; flat timing at FF
    * - PT-2
      - The root delay stops when the latest register reaches the mean, so a

@@ -85,3 +85,19 @@ from 662.5 to 1,026.4 ps before the balance step, which can only delay early
 leaves and left them at 897.7 to 1,026.4 ps. The port registers came out
 worse than in p04 (16.6 ps early to 19.1 ps late), so the change was not
 taken (design review PT-1).
+
+Middle stages on trees of their own (p06)
+-----------------------------------------
+
+Probe p06 repeated the clock-tree stage on p04's placement with two more
+trees, one for the middle stages of the top row (north channel) and one for
+the bottom row (south channel), 276 registers each, balanced like the port
+trees. The middle stages then arrived within the port registers' window
+(916.1 to 955.2 ps against a mean of 935.1 ps), and setup after the stage's
+repair improved to -45.0 ps on the same clock-gate enable. But the register
+tree, without the middle stages, now reached the partition-side stages
+later: the FFT partition stages at a mean of 999.7 ps (latest 1,046.8 ps)
+and the equalizer partition stages at 978.0 ps (latest 1,031.0 ps), against
++17 and +12 ps from the mean in p04. Those registers launch into the
+partitions, so the change was not taken as it stands. Trees for the
+partition-side stages of each vertical channel would be the next step.
