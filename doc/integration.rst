@@ -71,7 +71,7 @@ the platform's rules. The platform has a single rule set, so the three files
 then hold the same values. The manifest says which source each file has.
 
 The project's constraints count the port budgets from the clock arrival at
-one register near the mean of the tree, through a helper that only the
+one register near the mean of the tree, through a procedure that only the
 sign-off installation provides. The hand-off constraints stand alone. They
 add that register's late arrival to each ``-max`` budget and its early
 arrival to each ``-min`` budget as plain numbers, so there is one file for
