@@ -271,6 +271,11 @@ which had already built both, and before any routed run of them.
        middle stages of each outer channel a tree of their own, which put
        them within 20 ps of the mean but left the partition-side stages on
        the register tree up to 112 ps late, so it was not taken either.
+       Probe p07 gave every bus stage a tree of its group (outer channel or
+       vertical channel): all stages within 20 ps of the mean, but the
+       register tree's own registers moved later, and the frame input's
+       register, left off the trees, failed setup by 132 ps. Not yet
+       taken.
      - top sign-off hold and setup; flat timing at FF
    * - PT-2
      - The root delay stops when the latest register reaches the mean, so a

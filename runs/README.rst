@@ -41,6 +41,7 @@ r14    pnc_top     global rt.  -2,968  n/a       -1,341    0         n/a       n
 p04    pnc_top     global rt.  -77.2   -153.6    n/a       0         n/a       n/a       all bus stages placed: 1 min 43 s, 539.7 mm
 p05    pnc_top     clock tree  -112.1  -248.6    n/a       n/a       n/a       n/a       all bus stages on the port trees: 897.7-1,026.4 ps; not taken
 p06    pnc_top     clock tree  -45.0   -120.6    n/a       n/a       n/a       n/a       middle-stage trees; partition stages late; not taken
+p07    pnc_top     clock tree  -132.0  -132.0    n/a       n/a       n/a       n/a       every bus stage on a group tree: 928-968 ps; not taken
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,

@@ -101,3 +101,19 @@ and the equalizer partition stages at 978.0 ps (latest 1,031.0 ps), against
 +17 and +12 ps from the mean in p04. Those registers launch into the
 partitions, so the change was not taken as it stands. Trees for the
 partition-side stages of each vertical channel would be the next step.
+
+Every bus stage on a tree of its group (p07)
+--------------------------------------------
+
+Probe p07 added, to p06's two middle-stage trees, one tree for the
+partition-side stages of each of the five vertical channels (68 to 138
+registers each). Every bus stage then arrived within 928.3 to 968.2 ps, the
+port registers within 928.2 to 966.3 ps, against a mean of 948.7 ps. With
+fewer registers left on it, the register tree needed nine delay stages
+instead of four to reach the partitions at FF, and the remaining registers
+moved later (mean 982.9 ps at SS, latest 1,238.6 ps). Hold repair added
+2,842 buffers in func and 206 more in shift, and the stage's setup repair
+stopped at -132.0 ps on ``u_frame_edge.data_out_reg/D``, the frame input's
+register, which is not on a port tree. The change was not taken in this
+session; it needs the frame register on the west tree and a look at the
+register tree's spread before a routed run.
