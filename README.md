@@ -57,6 +57,10 @@ Changed since r13, and not yet through a routed run:
   clock-gate enable (`runs/p04_bus_stage_placement.rst`).
 - The route stage repairs slew with a 20% margin at global routing.
 
+Probes p05 to p07 tried clock trees for the other bus stages, which arrive
+up to 170 ps after the mean on the register tree (design review PT-1);
+none is taken yet (`runs/p04_bus_stage_placement.rst`).
+
 The ECO stage (`make eco-top`) ran on r13 up to its routing and was stopped
 by the kernel for memory.
 
