@@ -42,6 +42,7 @@ p04    pnc_top     global rt.  -77.2   -153.6    n/a       0         n/a       n
 p05    pnc_top     clock tree  -112.1  -248.6    n/a       n/a       n/a       n/a       all bus stages on the port trees: 897.7-1,026.4 ps; not taken
 p06    pnc_top     clock tree  -45.0   -120.6    n/a       n/a       n/a       n/a       middle-stage trees; partition stages late; not taken
 p07    pnc_top     clock tree  -132.0  -132.0    n/a       n/a       n/a       n/a       every bus stage on a group tree: 928-968 ps; not taken
+r15    pnc_top     sign-off    -160    -531      -35.5     0         0         3,577     p04 routed in 17 iterations; port skew passes; IR 1.55%
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -50,13 +51,13 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r09_partition_rebuilt.rst``, ``r10_top_channels.rst``, ``r11_top_routed.rst``,
 ``r12_top_reset_grid_clock.rst``, ``p02_flat_timing_missing_parasitics.rst``,
 ``p03_frozen_die_check.rst``, ``r13_clock_trunk.rst``,
-``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``;
+``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``, ``r15_top_bus_stages.rst``;
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r13, routed and filled, partitions as their abstracts), and with the
+``pnc_top_route.png`` (r15, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r15), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.
-``signoff.csv`` is the sign-off's own record of the partition's passing run.
+``signoff.csv`` is the sign-off's own record: the partition's passing run r14 and the top's run r15.
 
 The continuous-integration run of commit 7bb4140 took 18.8 minutes in a clean
 checkout with an empty HOME and ended with exit 0: bench, coverage and

@@ -13,7 +13,7 @@ routing and GDS are the project's own Tcl stages.
 
 The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
-them, the supply straps over everything. The routed top of run r13 is in
+them, the supply straps over everything. The routed top of run r15 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
 `runs/pnc_chain_cells.png` and `runs/pnc_top_cts_cells.png` (r13) show the
 cell density, the macros and the clock nets of each level (`make pictures`).
@@ -29,40 +29,29 @@ ps, static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan
 chains flush on the final netlist, and `make handoff-chain` writes its
 hand-off package.
 
-The top, `pnc_top`, was last signed off in run r13 (RTL of commit 59ec96a,
-stages of commits a5afc8a to c31c968): routed with 0 router violations and
-streamed to GDS, SIGNOFF FAIL. Bench, mutants, coverage, equivalence,
-gate-level simulation, crossings, DRC, the static drop (1.41% on each rail,
-an estimate on the typical SRAM model), LVS, routing and placement pass.
-Open are setup -76.2 ps at SS, hold -73.9 ps at FF on scan inputs, port
-skew 86.5 ps, clock slew 63.9 ps on 8 pins and 152 slew misses. The top's 20
-scan chains flush on its final netlist. Flat timing runs and fails (-257.5
-ps setup, -73.9 ps hold). Every open item is in `signoff/pending` with its
-figure. The RTL is frozen at commit 164252c (with the bus-stage resets of
-commit 59ec96a), and both dies are fixed figures of the floorplan stages.
+The top, `pnc_top`, was last signed off in run r15 (probe p04 of commit
+47412eb carried on to GDS; RTL of commit 59ec96a): routed in 17 iterations
+with 0 router violations, SIGNOFF OPEN (`runs/r15_top_bus_stages.rst`).
+Bench, mutants, coverage, equivalence, gate-level simulation, crossings,
+DRC, LVS, routing, placement and the static drop (1.39% VDD, 1.55% VSS, an
+estimate on the typical SRAM model) pass, and port skew now passes at every
+corner. Open are setup -160.1 ps at SS (22 endpoints, the FFT edge stage
+into a clock-gate enable by the sequencer), hold -35.5 ps at FF (49
+endpoints), clock slew 127.2 ps on 15 pins and 40 slew misses. The top's 20
+scan chains flush on its final netlist, and its four-state netlist run
+passes. Flat timing, the ECO stage and the top's hand-off were not run on
+r15. Every open item is in `signoff/pending` with its figure. The RTL is
+frozen at commit 164252c (with the bus-stage resets of commit 59ec96a), and
+both dies are fixed figures of the floorplan stages.
 
-Changed since r13, and not yet through a routed run:
-
-- Hold is repaired in functional mode and in shift mode at 10 ns (commit
-  27196a2), for the hold misses on scan inputs.
-- The port registers have clock trees of their own (commit a60338c). At the
-  clock-tree stage of probe p04 they lie from 16.6 ps before to 19.1 ps after
-  the registers' mean (r13: 38 ps before to 100 ps after).
-- Every bus stage is placed by the floorplan stage on its bus's path, the
-  buses run along the outer channels, and soft blockages keep other cells out
-  of the channels between the columns (commit 47412eb). Run r14, with only
-  the middle stages placed, was stopped at global routing after 30 minutes
-  of detours round the partitions (-2,968 ps setup before repair); probe p04
-  routed globally in under 2 minutes with -77.2 ps setup after repair, on one
-  clock-gate enable (`runs/p04_bus_stage_placement.rst`).
-- The route stage repairs slew with a 20% margin at global routing.
-
-Probes p05 to p07 tried clock trees for the other bus stages, which arrive
-up to 170 ps after the mean on the register tree (design review PT-1);
-none is taken yet (`runs/p04_bus_stage_placement.rst`).
-
-The ECO stage (`make eco-top`) ran on r13 up to its routing and was stopped
-by the kernel for memory.
+Since r13 the top repairs hold in func and shift (27196a2), has port
+registers on clock trees of their own (a60338c), places every bus stage on
+its path with the buses along the outer channels and soft blockages between
+the columns (47412eb), and repairs slew with a 20% margin at global routing.
+Run r14, before the bus-stage placement, was stopped at global routing after
+30 minutes of detours round the partitions. Probes p05 to p07 tried clock
+trees for the other bus stages, which arrive up to 170 ps after the mean on
+the register tree (design review PT-1); none is taken yet.
 
 Known weaknesses, besides the pending items:
 
@@ -92,8 +81,8 @@ Known weaknesses, besides the pending items:
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | -76.2 ps at SS, -73.9 ps at FF | r13, commit c31c968 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.41% VDD, 1.41% VSS (estimate, typical SRAM model) | r13 |
+| top setup and hold, routed, extracted | met | -160.1 ps at SS, -35.5 ps at FF | r15, commit 47412eb |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.39% VDD, 1.55% VSS (estimate, typical SRAM model) | r15 |
 | top DRC | clean | clean: no judged marker on the 568 windows that the deck ran (r11: 55,017 V6 spacing markers) | r13 |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
 | SLVT share | at most 32% | partition 9.2%, top 4.2%, in all 9.0% (final netlists) | r13 |
@@ -105,8 +94,8 @@ Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
 stages of commit 8d52a0e), r13 and r14, which gave the same figures; its
-gate-level runs pass there. The top's are from its sign-off run r13 (RTL of
-commit 59ec96a, stages of commits a5afc8a to c31c968), on extracted wires.
+gate-level runs pass there. The top's are from its sign-off run r15 (RTL of
+commit 59ec96a, stages of commit 47412eb), on extracted wires.
 
 ## Tools
 
