@@ -15,7 +15,7 @@ The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. The routed top of run r15 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
-`runs/pnc_chain_cells.png` and `runs/pnc_top_cts_cells.png` (r13) show the
+`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r15) show the
 cell density, the macros and the clock nets of each level (`make pictures`).
 
 ## Status
@@ -83,7 +83,7 @@ Known weaknesses, besides the pending items:
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
 | top setup and hold, routed, extracted | met | -160.1 ps at SS, -35.5 ps at FF | r15, commit 47412eb |
 | top static IR drop | at most 2.5% (its share of 3%) | 1.39% VDD, 1.55% VSS (estimate, typical SRAM model) | r15 |
-| top DRC | clean | clean: no judged marker on the 568 windows that the deck ran (r11: 55,017 V6 spacing markers) | r13 |
+| top DRC | clean | clean (r11: 55,017 V6 spacing markers) | r13; r15, commit 47412eb |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
 | SLVT share | at most 32% | partition 9.2%, top 4.2%, in all 9.0% (final netlists) | r13 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
