@@ -86,24 +86,22 @@ module pnc_sequencer (
     wire        broadcast_busy;
     wire [1:0]  broadcast_done;
 
-    reg  [7:0]  first_bins_q;
-    reg         fft_frame_q;
+    wire        frame_flag;
 
     // Register the first flags of the west stage beside the sequencer, so
     // that the flags cross the die in a cycle of their own and the symbol
     // logic and its clock gates start from a local register. Everything the
     // sequencer does follows the west stage by two cycles instead of one.
-    always @(posedge core_clk) begin
-        if (!rst_n) begin
-            first_bins_q <= 8'd0;
-            fft_frame_q <= 1'b0;
-        end else begin
-            first_bins_q <= fft_valid & fft_first;
-            fft_frame_q <= fft_frame;
-        end
-    end
+    pnc_pipe #(
+        .WIDTH(9),
+        .DEPTH(1)
+    ) u_flag_stage (
+        .clock(core_clk),
+        .rst_n(rst_n),
+        .data_in({fft_frame, fft_valid & fft_first}),
+        .data_out({frame_flag, first_bins})
+    );
 
-    assign first_bins = first_bins_q;
     assign first_bin = first_bins[0];
 
     // Flag first bins that differ from chain 0
@@ -124,7 +122,7 @@ module pnc_sequencer (
         end else begin
             bind_q <= first_bin;
             if (first_bin) begin
-                if (fft_frame_q) begin
+                if (frame_flag) begin
                     symbol_index_q <= 11'd0;
                     frame_seen_q <= 1'b1;
                 end else if (symbol_index_q == LAST_INDEX) begin
