@@ -187,15 +187,22 @@ $(TOP)/5_route.sum: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call openroad_stage,pnc_top,flow/scripts/route.tcl,5_route)
 
-# ECO on the routed top, timed with the parasitics of its last sign-off run;
-# with TOP_ECO=1 the final stage takes the ECO's database
-TOP_ECO ?= 0
-ECO_SPEF ?= $(BUILD)/signoff/pnc_top/parasitics
+# ECO on the routed top, timed with the parasitics of its own extraction or
+# of the file in ECO_SPEF; with TOP_ECO=0 the final stage takes the routed
+# database as it is
+TOP_ECO ?= 1
+ECO_SPEF ?= $(TOP)/5_route.spef
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_2_eco.odb,$(TOP)/5_route.odb)
 
-$(TOP)/5_2_eco.sum: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
-	  $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef
+$(TOP)/5_route_spef.sum: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/extract.tcl flow/pnc_top/settings.tcl $(COMMON_TCL)
+
+$(TOP)/5_route.spef: $(TOP)/5_route_spef.sum
+	$(call openroad_stage,pnc_top,flow/scripts/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
+
+$(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(ECO_SPEF) FORCE
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
+	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(ECO_SPEF)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
 	$(call openroad_stage,pnc_top,flow/scripts/eco.tcl,5_2_eco,ECO_SPEF=$(ECO_SPEF))
@@ -265,21 +272,27 @@ four-state-netlist:
 	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist
 
 # Sign-off: both levels to GDS, the sign-off command on each, then the own
-# scripts; every step runs, and the target fails if any of them failed
-signoff: final-chain abstract-chain final-top
+# scripts; every step runs, and the target fails if any of them failed. The
+# partition is signed off while the top is built, and the netlist simulations
+# run beside the top's sign-off.
+SIGNOFF_CORES ?= 10
+
+signoff: final-chain abstract-chain
 	status=0; \
-	signoff run signoff/pnc_chain.toml -j 4 || status=1; \
-	if ! signoff run signoff/pnc_top.toml -j 4; then \
-	  echo "signoff: pnc_top failed, repairing by ECO on its parasitics and signing off again"; \
-	  { $(MAKE) --no-print-directory final-top TOP_ECO=1 && signoff run signoff/pnc_top.toml -j 4; } || status=1; \
-	fi; \
+	mkdir -p $(BUILD)/logs; \
+	signoff run signoff/pnc_chain.toml -j 5 > $(BUILD)/logs/signoff_pnc_chain.log 2>&1 & chain_job=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	wait $$chain_job || status=1; \
+	tail -n 40 $(BUILD)/logs/signoff_pnc_chain.log; \
+	{ $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory four-state && \
+	  $(MAKE) --no-print-directory four-state-netlist; } > $(BUILD)/logs/simulations.log 2>&1 & simulation_job=$$!; \
+	signoff run signoff/pnc_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	wait $$simulation_job || status=1; \
+	cat $(BUILD)/logs/simulations.log; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	CHAIN_ODB=$(CHAIN)/6_final.odb TOP_ODB=$(TOP)/6_final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory four-state-netlist || status=1; \
 	$(MAKE) --no-print-directory handoff RUN="$(if $(RUN),$(RUN),$$(git rev-parse --short HEAD))" || status=1; \
 	exit $$status
 

@@ -22,6 +22,10 @@ if { ![string match {[56]_*} $abstract_stage] } {
   read_spef $results/${design}_$corner.spef
 }
 
+# Read the constraints again, since their port budgets refer to the mean
+# register clock arrival, which the timer took without wires at first
+read_constraints
+
 # Abstract once, from the slow session
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef

@@ -6,12 +6,15 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Time the routed wires with the sign-off run's parasitics, whose vias carry
-# resistance; the flow's own extraction read 190 ps better setup at the top
-set spef_folder $::env(ECO_SPEF)
+# Time the routed wires with the parasitics that the extraction stage wrote;
+# the rules give one set for every corner
 foreach corner {SS FF} {
-  read_spef -corner $corner $spef_folder/$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Read the constraints again, since their port budgets refer to the mean
+# register clock arrival, which the timer took without wires at first
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -76,14 +79,48 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Drop the wires of every net whose pins changed or moved
+# Note the signal nets of unchanged cells that abut a new or resized cell.
+# The new cell's shapes can cover the access points that their routed wires
+# use, and the router then stops with DRT-1231, so these nets are routed again
+# too. Clock nets keep their wires.
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set rows [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+set neighbour_nets [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if { $other eq $inst || $other in $changed || $right < [$box xMin] - $margin || $left > [$box xMax] + $margin } {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set neighbour_nets [$net getName] 1
+      }
+    }
+  }
+}
+utl::info FLW 758 "[llength $changed] new or resized cells abut cells on [dict size $neighbour_nets] signal nets."
+
+# Drop the wires of every net whose pins changed or moved, and of the nets
+# beside new cells
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $neighbour_nets $name] } {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
@@ -94,8 +131,34 @@ foreach net [$block getNets] {
 utl::info FLW 750 "Routing $rerouted changed or new nets again."
 global_route -end_incremental {*}$global_route_options
 
-# Route the changed nets
-detailed_route -output_drc $results/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Route the changed nets. The router can stop on a pin of an unchanged net
+# that lost its access points beside a new cell (DRT-1231); drop that net's
+# wires too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $results/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if { $attempt == 4 || ![string match *DRT-1231* $message] || $pins eq {} } {
+    error "detailed routing failed: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" } {
+      error "detailed routing failed on pin $pin, which is not in the database"
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 757 "No access to $pin, routing net [$net getName] again (attempt [expr {$attempt + 1}])."
+  }
+  global_route -end_incremental {*}$global_route_options
+}
 check_antennas -report_file $results/5_2_eco_antennas.rpt
 
 save_stage 5_2_eco
