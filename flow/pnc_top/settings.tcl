@@ -64,6 +64,12 @@ set clock_leaf_registers 1
 # upper nets of 100 to 185 um read 120 to 270 ps of slew at TT)
 set clock_buffer_distance 60
 set hold_margin 15
+# The ECO times with the extracted wires, within 2 ps of sign-off on run r16,
+# so a small hold margin serves there. Its slew repair is left out: on r16
+# the 23 buffers that it placed in the central channel drove new nets of up
+# to 200 um, which the router left with 1,188 violations after 64 passes.
+set eco_hold_margin 5
+set eco_repair_design 0
 # Repair hold in functional mode and in shift at 10 ns: with the test
 # controls merely freed, the scan paths were timed at 1 ns and their setup
 # stopped hold repair (run r13 at global routing: 20 buffers for 340 endpoints)

@@ -48,12 +48,17 @@ if { ![info exists macro_extension] } {
 }
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_macro_extension $macro_extension
+if { ![info exists eco_hold_margin] } {
+  set eco_hold_margin $hold_margin
+}
 global_route -start_incremental
-repair_design -verbose
+if { ![info exists eco_repair_design] || $eco_repair_design } {
+  repair_design -verbose
+}
 repair_timing -setup -verbose
 foreach mode [hold_repair_modes] {
   read_constraints $mode
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 read_constraints
 
@@ -79,48 +84,14 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Note the signal nets of unchanged cells that abut a new or resized cell.
-# The new cell's shapes can cover the access points that their routed wires
-# use, and the router then stops with DRT-1231, so these nets are routed again
-# too. Clock nets keep their wires.
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-set rows [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  }
-}
-set neighbour_nets [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if { $other eq $inst || $other in $changed || $right < [$box xMin] - $margin || $left > [$box xMax] + $margin } {
-      continue
-    }
-    foreach term [$other getITerms] {
-      set net [$term getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
-        dict set neighbour_nets [$net getName] 1
-      }
-    }
-  }
-}
-utl::info FLW 758 "[llength $changed] new or resized cells abut cells on [dict size $neighbour_nets] signal nets."
-
-# Drop the wires of every net whose pins changed or moved, and of the nets
-# beside new cells
+# Drop the wires of every net whose pins changed or moved
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
   set name [$net getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $neighbour_nets $name] } {
+  if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire

@@ -117,11 +117,11 @@ module.
     make ci                 # the test command: what continuous integration runs
     make final-chain        # partition to GDS
     make abstract-chain     # partition views for the top, one corner per session
-    make final-top          # top to GDS, on the partition's views
-    make eco-top            # ECO of the routed top on its sign-off parasitics
-    make final-top TOP_ECO=1  # top to GDS from the ECO's database
-    make signoff            # both levels to GDS, the sign-off command (with the top's ECO
-                            # where its first run fails), the own checks and the hand-off
+    make final-top          # top to GDS on the partition's views, through the ECO stage
+    make eco-top            # ECO of the routed top on its own extraction
+    make final-top TOP_ECO=0  # top to GDS from the routed database, without the ECO
+    make signoff            # both levels to GDS, the sign-off command on each, the own
+                            # checks and the hand-off
     make handoff RUN=NAME   # hand-off views, memory map and manifest of both levels
     make check              # withdrawn-shape and floorplan checks
     make early              # signoff --early on both levels
