@@ -823,3 +823,19 @@ partition repairs hold with the test controls free. The top repairs it once
 in functional mode and once in shift mode at 10 ns, because with the test
 controls merely free the shift paths are timed at the 1 ns functional clock
 and their setup stops the repair from adding delay to them.
+
+The top's hold margin at routing stays at 15 ps, because global-route
+estimates and extracted wires disagree. In run r16 the route stage read
++15.0 ps of hold after repair, and sign-off read -12.4 ps at FF on the same
+scan input, so the route stage cannot judge hold much closer than that. The
+last hold misses are taken by the top's ECO stage on the routed database.
+It extracts the wires in a session of its own and reads the constraints
+again once the wires are read, since the port budgets count from the mean
+register clock arrival and an earlier reading takes that arrival without
+wires (17 ps early on r16). Its figures then come within 2 ps of
+sign-off's (r16: -14.1 against -12.4 ps at FF, +17.5 ps of setup in both),
+so it repairs hold with a margin of 5 ps. That covers the 2 ps of
+disagreement and leaves 3 ps for the wires of the new buffers, which the
+repair times on global-route estimates until they are routed. The ECO leaves slew alone,
+because the buffers that it would place in the central channel drive new
+nets that the router cannot finish there (probe p10).
