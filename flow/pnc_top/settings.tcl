@@ -70,8 +70,6 @@ set hold_margin 15
 # to 200 um, which the router left with 1,188 violations after 64 passes.
 set eco_hold_margin 5
 set eco_repair_design 0
-# Route the whole top again after the ECO, on the global route's guides
-set eco_reroute_all 1
 # Repair hold in functional mode and in shift at 10 ns: with the test
 # controls merely freed, the scan paths were timed at 1 ns and their setup
 # stopped hold repair (run r13 at global routing: 20 buffers for 340 endpoints)

@@ -102,26 +102,6 @@ foreach net [$block getNets] {
 utl::info FLW 750 "Routing $rerouted changed or new nets again."
 global_route -end_incremental {*}$global_route_options
 
-# Where the level asks for it, drop every signal wire and route the whole
-# level again on the kept guides. An incremental route of r16 stopped on a
-# pin without access point (DRT-1231) and, once its scan enable net was
-# routed again, ended with 55 violations that 50 passes did not remove
-# (probe p11).
-if { [info exists eco_reroute_all] && $eco_reroute_all } {
-  set dropped 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr dropped
-    }
-  }
-  utl::info FLW 759 "Dropped the wires of all $dropped routed signal nets."
-}
-
 # Route the changed nets. The router can stop on a pin of an unchanged net
 # that lost its access points beside a new cell (DRT-1231); drop that net's
 # wires too and route again.
