@@ -47,6 +47,10 @@ p08    pnc_top     ECO         -147    -344      +15.0     n/a       n/a       n
 p09    pnc_top     global rt.  -148.3  n/a       -12.5     n/a       n/a       n/a       registers off upper clock nets: sinks over 60 ps 56 to 46
 r16    pnc_top     global rt.  +0.3    0         +15.0     0         n/a       n/a       after repair (-391.9 / -75.2 before, 382 slew nets)
 r16    pnc_top     sign-off    +17.5   0         -12.4     0         0         3,545     sequencer input register; clocks pass; 26 slew pins
+r17    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS from a clean clone of 324d518; views equal r14
+p10    pnc_top     ECO         n/a     n/a       n/a       n/a       1,188     n/a       r16: 23 slew and 184 hold buffers; router left 1,188
+p11    pnc_top     ECO         +1.0    0         +3.1      n/a       55        n/a       r16: 25 hold buffers at 5 ps; sign-off routing passes
+r18    pnc_top     sign-off    +1.0    0         +3.1      0         0         3,547     p11's database; SIGNOFF OPEN, slew alone open; IR 1.87%
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -56,7 +60,8 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r12_top_reset_grid_clock.rst``, ``p02_flat_timing_missing_parasitics.rst``,
 ``p03_frozen_die_check.rst``, ``r13_clock_trunk.rst``,
 ``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``, ``r15_top_bus_stages.rst``,
-``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09);
+``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09),
+``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r16), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and

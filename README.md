@@ -22,40 +22,53 @@ cell density, the macros and the clock nets of each level (`make pictures`).
 
 The design is **not signed off**: the partition is, the top is not.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r14, on the flow of
-commit a60338c, rebuilt on a new machine with figures equal to runs r07, r09
-and r13): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1
-ps, static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan
-chains flush on the final netlist, and `make handoff-chain` writes its
-hand-off package.
+The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r17, rebuilt from a
+clean clone of commit 324d518, whose partition inputs are those of every
+later commit; figures, views and netlist equal to runs r07, r09, r13 and
+r14): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps,
+static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan chains
+flush on the final netlist, and `make handoff-chain` writes its hand-off
+package.
 
-The top, `pnc_top`, was last signed off in run r16 (commit b786993, built
-from synthesis on the partition's views of r14): routed with 0 router
-violations, SIGNOFF OPEN (`runs/r16_top_sequencer_clock_layers.rst`).
-Setup is met at every corner (worst +17.5 ps at SS; r15 -160.1 ps), and the
-clocks check passes (clock slew and port skew at SS, TT and FF; r15 127.2 ps
-of clock slew). Open are hold -12.4 ps at FF on 4 scan-input endpoints (r15
--35.5 ps on 49) and 26 slew misses over 320 ps at SS, worst 495.4 ps (r15 40,
-466.5 ps). The run's verdict was SIGNOFF FAIL only because the pending row for clocks no longer had anything to hold; that row is removed. DRC, LVS, routing, bench, mutants, coverage, equivalence, gate-level simulation, crossings, placement and the static drop (1.58% VDD, 1.86% VSS, an estimate on the typical SRAM model) pass. The top's 20 scan chains flush on r16's final netlist. Flat timing across the hierarchy (r16 with the partition's r14) reads setup -15.6 ps at SS on one endpoint (the `fft_frame` port into its edge register) and hold -7.9 ps at FF on 4 scan-input endpoints, in func and shift (r13: -257.5 and -73.9 ps). The top's four-state netlist run passes. The ECO stage,
-which repairs the last hold and slew misses on the sign-off parasitics, was
-started on r16 and killed by the kernel (signal 9) before it routed, with
-the sign-off's DRC and the flat timing beside it; no ECO result has been
-through sign-off. Every open item is in
+The top, `pnc_top`, was last signed off in run r18: run r16's routed
+database (commit b786993, built from synthesis on the partition's views,
+which equal r17's) through the ECO stage of commit 3421ea1, which added 25
+hold buffers at a 5 ps margin (`runs/r17_partition_rebuilt_top_eco.rst`).
+Its full sign-off run (`signoff run signoff/pnc_top.toml -j 14 --record`)
+gives SIGNOFF OPEN with 28 checks passed and electrical open: DRC (on the
+deck's sampled windows), LVS, routing, bench, mutants, coverage,
+equivalence, gate-level simulation, crossings, clocks (clock slew 52.0 ps,
+port skew at SS, TT and FF), placement, grid and the static drop (1.58%
+VDD, 1.87% VSS, an estimate on the typical SRAM model) pass.
+Setup and hold are met at every corner and in both modes (setup +1.0 ps at
+SS, hold +3.1 ps at FF; r16 -12.4 ps of hold on 4 scan-input endpoints).
+Open is slew: 27 pins over 320 ps at SS, worst 494.7 ps, at the ends of long
+wires from the route stage's slew repair, which the ECO no longer repairs
+since its own slew buffers left 1,188 router violations (probe p10). The
+top's 20 scan chains flush on r18's final netlist and its four-state
+netlist run passes. Flat timing across the hierarchy (r18 with the
+partition's r14) passes hold at FF in both modes (+0.6 ps) and shift at SS,
+and reads setup -19.5 ps at SS in func on one endpoint (the `fft_frame` port
+into its edge register), which the top alone meets. Every open item is in
 `signoff/pending` with its figure. The RTL is frozen at commit 164252c, with
 the bus-stage resets of commit 59ec96a and the sequencer's input register of
-commit 7afaff5, and both dies are fixed figures of the floorplan stages.
+commit 7afaff5 (since ecac9e9 a `pnc_pipe` stage, with the same registers
+under new names; r16's netlist predates that rename, so r18 was signed off
+against the RTL of commit 5f4ee62), and both dies are fixed figures of the
+floorplan stages.
 
-Since r15 the sequencer registers the west stage's first flags and frame
-flag beside itself (7afaff5; design review PT-3), and the clock-tree stage
-keeps registers off the upper nets of the register tree, so that the router
-keeps those nets on the clock layers, and buffers the tree's wires every
-60 um (b786993). In r15 one upper net that also clocked a register ran
-160 um on M2 and M3, and both the worst hold path and the clock slew misses
-were behind it. Since r13 the top repairs hold in func and shift, has port
-registers on clock trees of their own, places every bus stage on its path
-with the buses along the outer channels, and repairs slew with a 20% margin
-at global routing. Probes p05 to p07 tried clock trees for the other bus
-stages (design review PT-1); none is taken.
+The flow's own timing now agrees with sign-off's. The constraints set the
+port budgets against the mean register clock arrival, and the ECO and the
+partition views read them again once the wires are read; read before, they
+put the top's scan input 17 ps early, and the flow read -29.3 ps of hold
+where sign-off read -12.4 ps. The ECO times the routed top from an
+extraction in a session of its own, since extraction rewrites the wires it
+measures (OpenROAD issue 11471); in one session with the router it left
+58,239 violations a tenth into the first pass. `make signoff` now signs off
+the partition while the top is built, runs the top through the ECO stage
+and signs it off once, but no clean run of it has been made: the partition
+takes about 90 minutes, the top about 80, the ECO 70 and the top's sign-off
+45 to 60.
 
 Known weaknesses, besides the pending items:
 
@@ -63,35 +76,43 @@ Known weaknesses, besides the pending items:
   481 um; one hop of 930 um in p04), because the tour between leaf clock nets
   can strand its end far from the leaves it has left.
 - The route stage's slew repair judges long nets on global-route estimates;
-  sign-off reads up to 495.4 ps on wires of 146 to 236 um that it left (r16).
+  sign-off reads up to 494.7 ps on wires of 146 to 236 um that it left (r16,
+  r18).
 - The roots of the gated clock trees sit far from their ICGx1 clock gates: at
   global routing of r16 up to 320 ps of slew at a root buffer's input.
-- The ECO stage stopped once with DRT-1231 on r15 (probe p08, 46 minutes into
-  detailed routing); it now legalizes with the unchanged cells locked, which
-  no completed run has yet confirmed.
+- In every ECO attempt on r16 (p10, p11) the incremental route stopped with
+  DRT-1231 on the same scan enable pin of an unchanged register, and went on
+  once the stage dropped that pin's net and routed it again; why the pin
+  loses its access point is not known. Routing the die-wide scan enable net
+  again left p11 with 55 router markers (spacing on M2 near the west FFT
+  pins and the east strip's gated clock nets), which sign-off's routing
+  check does not count (r18's DRC passes).
+- The route stage repairs the partition's design rules and setup on port
+  budgets read before any wires, as the ECO did before this change; the
+  partition still signs off.
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
 - The top's hand-off (`make handoff-top`) has not run; the partition's has.
 - The interface gave the sticky-clear handshake as eight ring cycles; the
-  RTL ends it after six, and the interface now says so. Second clears 6 or
-  more cycles after the first are not tested.
+  RTL ends it after six, and the interface now says so. The benches test
+  second clears at gaps of 3 to 7 ring cycles.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07 |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and with the synthesized partition netlist; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 |
-| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14 |
-| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14 |
+| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14, r17 |
+| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14, r17 |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
 | partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.20% (estimate, typical SRAM model) | r07 |
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | setup +17.5 ps at SS; hold -12.4 ps at FF on 4 endpoints | r16, commit b786993 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.58% VDD, 1.86% VSS (estimate, typical SRAM model) | r16 |
-| top DRC | clean | clean (r11: 55,017 V6 spacing markers) | r13, r15; r16, commit b786993 |
+| top setup and hold, routed, extracted | met | setup +1.0 ps at SS, hold +3.1 ps at FF, met at every corner and mode | r18 (r16 with the ECO, commit 3421ea1) |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.58% VDD, 1.87% VSS (estimate, typical SRAM model) | r18 |
+| top DRC | clean | clean (r11: 55,017 V6 spacing markers) | r13, r15, r16; r18 |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
 | SLVT share | at most 32% | partition 9.2%, top 4.2%, in all 9.0% (final netlists) | r13 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
@@ -101,9 +122,10 @@ Known weaknesses, besides the pending items:
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
-stages of commit 8d52a0e), r13 and r14, which gave the same figures; its
-gate-level runs pass there. The top's are from its sign-off run r16 (RTL and
-stages of commit b786993), on extracted wires, unless the row names another run.
+stages of commit 8d52a0e), r13, r14 and r17, which gave the same figures; its
+gate-level runs pass there. The top's are from its sign-off run r18 (r16's
+RTL and stages of commit b786993, ECO stage of commit 3421ea1), on extracted
+wires, unless the row names another run.
 
 ## Tools
 
