@@ -103,8 +103,8 @@ utl::info FLW 750 "Routing $rerouted changed or new nets again."
 global_route -end_incremental {*}$global_route_options
 
 # Route the changed nets. The router can stop on a pin of an unchanged net
-# that lost its access points beside a new cell (DRT-1231); drop that net's
-# wires too and route again.
+# for which it finds no access point (DRT-1231; on r16 a scan enable pin with
+# no new cell beside it); drop that net's wires too and route again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $results/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]

@@ -2,9 +2,9 @@
 
 # Extract in a session of its own that never saves the database, because
 # extraction re-encodes the wires that it measures, and not always to the
-# same shapes. In one session with the ECO's router it left 58,000 violations
-# after a tenth of the first pass, against 119 with the same changes timed
-# from a file.
+# same shapes. In one session with the ECO's router it left 58,239 violations
+# a tenth into the first pass, against 119 in an ECO of r16 that read its
+# parasitics from a file.
 source flow/scripts/common.tcl
 set stage $::env(EXTRACT_STAGE)
 load_stage $stage SS
