@@ -147,5 +147,11 @@ Own checks on r18
   the build area, none naming the withdrawn macro.
 * ``make check-floorplan`` on both final databases: 21 passed, 0 failed.
 
+* ``make handoff-top RUN=r18``: the top's 17 views, after a fix to the
+  hand-off session, which took the reference register's clock arrival
+  before the timer had brought the arrivals up to date and found none at
+  the top (the partition's hand-off had passed that way). The written SDC
+  gives the same port slacks as the project's, within 0.1 ps.
+
 Not run: a clean ``make signoff`` of both levels, which would take about six
 hours with the ECO.

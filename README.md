@@ -92,7 +92,8 @@ Known weaknesses, besides the pending items:
   partition still signs off.
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
-- The top's hand-off (`make handoff-top`) has not run; the partition's has.
+- The top's hand-off (`make handoff-top RUN=r18`) has run once, on r18,
+  and wrote its 17 views; no release manifest is committed yet.
 - The interface gave the sticky-clear handshake as eight ring cycles; the
   RTL ends it after six, and the interface now says so. The benches test
   second clears at gaps of 3 to 7 ring cycles.
