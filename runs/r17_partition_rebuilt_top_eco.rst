@@ -48,7 +48,7 @@ The ECO stage first extracted r16's wires in its own session and routed
 after. The first routing pass then read 58,239 violations at a tenth of the
 die and 662,379 at nine tenths, against 119 at a tenth when the same
 session read a parasitics file. Extraction re-encodes the wires that it
-measures, and not always to the same shapes (OpenROAD issue 11471,
+measures, and not always to the same shapes (OpenROAD bug report
 "extract_parasitics corrupts the routing it measures"). Extraction is now a
 stage of its own (``flow/scripts/extract.tcl``) that never saves the
 database. The final stage already saved its database before extracting.

@@ -63,7 +63,8 @@ partition views read them again once the wires are read; read before, they
 put the top's scan input 17 ps early, and the flow read -29.3 ps of hold
 where sign-off read -12.4 ps. The ECO times the routed top from an
 extraction in a session of its own, since extraction rewrites the wires it
-measures (OpenROAD issue 11471); in one session with the router it left
+measures (OpenROAD bug report "extract_parasitics corrupts the routing it
+measures"); in one session with the router it left
 58,239 violations a tenth into the first pass. `make signoff` now signs off
 the partition while the top is built, runs the top through the ECO stage
 and signs it off once, but no clean run of it has been made: the partition
