@@ -56,18 +56,18 @@ database. The final stage already saved its database before extracting.
 Probes on r16
 -------------
 
-=====  ==========================================  ===============  ==============
-probe  ECO                                         routing          result
-=====  ==========================================  ===============  ==============
-p10    slew repair (23 buffers, 26 nets), hold at  1,188 left after stopped
-       15 ps (184 buffers), nets beside new cells  64 passes
+=====  ==========================================  ======================  ================
+probe  ECO                                         routing                 result
+=====  ==========================================  ======================  ================
+p10    slew repair (23 buffers, 26 nets), hold at  1,188 violations left   stopped
+       15 ps (184 buffers), nets beside new cells  after 64 passes
        routed again (576 nets)
-p11    hold at 5 ps (25 buffers), no slew repair   55 left after 50 hold met in
-       (50 nets)                                   passes           sign-off
-p12    as p11, then every signal wire dropped and  stopped at 30%   not judged
-       routed again on the kept guides             of the first
+p11    hold at 5 ps (25 buffers), no slew repair   55 violations left      hold met in
+       (50 nets)                                   after 64 passes         sign-off (r18)
+p12    as p11, then every signal wire dropped and  stopped at three        not judged
+       routed again on the kept guides             tenths of the first
                                                    pass
-=====  ==========================================  ===============  ==============
+=====  ==========================================  ======================  ================
 
 In p10 and p11 detailed routing stopped once with DRT-1231 on
 ``g_chain[1].eq_stage_data[38]_reg/SE``, six tenths into the first pass,
