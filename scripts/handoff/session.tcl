@@ -256,10 +256,7 @@ switch $step {
 
     # Bring the arrivals up to date, since the constraints read after the
     # reference register was chosen leave them invalid at the top
-    sta::redirect_string_begin
-    report_worst_slack -max
-    report_worst_slack -min
-    sta::redirect_string_end
+    sta::find_timing
 
     # Take the late arrival at the chosen reference register for the -max budgets and the early one for -min,
     # as OpenSTA does with a reference pin. The registers' mean alone would miss the derate spread of the tree.
