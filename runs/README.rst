@@ -63,7 +63,7 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09),
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r16), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r18), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.

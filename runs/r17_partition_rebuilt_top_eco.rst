@@ -155,3 +155,7 @@ Own checks on r18
 
 Not run: a clean ``make signoff`` of both levels, which would take about six
 hours with the ECO.
+
+``runs/pnc_top_cells.png`` is of r18 (cell density, macros and clock nets,
+supply grid hidden); ``runs/pnc_top_route.png`` is still r16's, which
+differs from r18 by the ECO's 25 hold buffers.

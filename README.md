@@ -15,7 +15,7 @@ The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
-`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r16) show the
+`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r18) show the
 cell density, the macros and the clock nets of each level (`make pictures`).
 
 ## Status
