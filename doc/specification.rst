@@ -759,6 +759,28 @@ the net drives, one stage later, so that every upper net is routed on the
 clock layers (M4 to M7). Clock gates stay where the tree builder puts them,
 along delay chains that balance their branches.
 
+The tree builder also clusters its sinks without regard to the partitions,
+so a net of its lowest branch level can drive leaf buffers on both sides of
+a partition. No buffer can stand on the partition, and the wire runs round
+it. In probe p13 (the current RTL) a branch in the east strip at
+(564, 145) um drove five leaf buffers at x = 421 to 428 um in the channel
+west of ``u_chain7``: about 330 um of global route for a span of 145 um,
+and 514 ps of slew at those leaf buffers. The tree builder's own wire
+repair hides such a crossing inside a chain of its buffers (probe p16: a
+branch in the channel east of ``u_chain4`` reached seven leaf buffers on
+the west edge through two of them, 432 ps at global routing), so its
+repair buffers are taken out first. After the tree is legalized, each
+leaf buffer whose driver reaches it only across a partition (both L-shaped
+paths between them pass through one) moves to the nearest other branch net
+of the same tree that reaches it without crossing, and each register so
+placed to the nearest net of the tree that clocks registers. The tree ends
+at the level's own scripted buffers, so a sink never moves to a port tree.
+The clock nets are then repaired for wire length, legalized, and the
+crossings counted again. On p13's placement 27 sinks moved (26 leaf
+buffers, one register), 28 to 261 um, and none was left (probe p18). A
+leaf moved to a branch of the level above arrives about one stage early;
+the tree stage's setup and hold repair run after the moves.
+
 The partitions' own insertion could be lowered by taking the clock gates and
 the SRAM clock buffers closer to the root of their tree, and by fewer, larger
 tree buffers. That changes the partition's tree and its sign-off run, and it
@@ -843,12 +865,19 @@ drivers of the last slew misses instead, each to the cell of the same
 function and threshold voltage with at least twice its drive.
 
 Slew is therefore repaired in the route stage, with two rules beyond the
-20% slew margin. No driver of the top may carry more than 150 um of wire,
+20% slew margin. No driver of the top may carry more than 120 um of wire,
 because the flow's estimates underrate the channels' long wires. In run r18
 sign-off read 435 ps at the end of 180 um of M5 where the global-route
 estimate gave 216 ps, and 495 ps at the end of 222 um of M2 and M3 from a
-BUFx16f. The slew of such a wire grows with the square of its length, so
-150 um brings the second case to about 225 ps and the first, with its weak
-BUFx3 driver, to about 300 ps. The repair then runs again on the routes of
-the nets that it created, since the incremental route can lay a new
-buffer's whole net on M2 and M3.
+BUFx16f. The slew of such a wire grows with the square of its length. A cap
+of 150 um (run r19) left 352.9 ps at the end of 148 um along the west edge,
+where sizing the driver from BUFx3 to BUFx6f changed nothing, since the
+wire dominates; at 120 um that wire comes to about 230 ps, and the r18
+cases to below 200 ps. Probe p14 showed the cost at global routing: 1,513
+buffers against 933 at 150 um (probe p13), with +0.4 ps of setup. The
+repair then runs again on the routes of the nets that it created, since
+the incremental route can lay a new buffer's whole net on M2 and M3.
+
+The ECO's sizing judges slew at 300 ps, 20 ps under the Liberty limit: r19's
+sign-off read 320.6 ps at ``_14292_/Y``, a pin that the ECO's own
+extraction had left under 320 ps.

@@ -60,6 +60,11 @@ set clock_unbalance_ratio 1.0
 # take for leaf nets and route on M2 and M3 (run r15: 333 ps of slew at TT on
 # a 160 um upper net, 127.2 ps at a register behind it)
 set clock_leaf_registers 1
+# Move a leaf buffer or register across a partition from its driver to a
+# net of the tree on its own side (probe p13: a branch in the east strip
+# drove five leaf buffers west of u_chain7 round the partition, 514 ps of
+# slew at global routing)
+set clock_crossing_leaves 1
 # A buffer at least every 60 um of tree wire, the trunk's own step (run r15:
 # upper nets of 100 to 185 um read 120 to 270 ps of slew at TT)
 set clock_buffer_distance 60
@@ -74,6 +79,9 @@ set eco_repair_design 0
 # at twice their strength took the twelve pins to two at sign-off; the worst
 # left is a wire-dominated net that sizing cannot reach.
 set eco_slew_sizing 1
+# Size at 300 ps in place of the Liberty's 320: r19's sign-off read 320.6 ps
+# at _14292_/Y, a pin that the ECO's extraction had left under the limit
+set eco_slew_sizing_limit 300
 # Repair hold in functional mode and in shift at 10 ns: with the test
 # controls merely freed, the scan paths were timed at 1 ns and their setup
 # stopped hold repair (run r13 at global routing: 20 buffers for 340 endpoints)
@@ -105,11 +113,12 @@ set routing_adjustment 0.15
 set repair_design_free 1
 # Repair slew with a margin at global routing, since the routed wires came
 # out longer: 152 pins over the limit at sign-off in run r13
-# Cap each driver's wire at 150 um, since the channels' wires read up to
+# Cap each driver's wire at 120 um, since the channels' wires read up to
 # twice the estimated slew at sign-off (run r18: 435 ps at the end of 180 um
-# of M5, 495 ps after 222 um of M2 and M3), and repair again once the new
+# of M5, 495 ps after 222 um of M2 and M3; run r19 at a 150 um cap: 352.9 ps
+# at the end of 148 um on the west edge), and repair again once the new
 # buffers' nets have routes of their own
-set route_repair_options {-slew_margin 20 -cap_margin 10 -max_wire_length 150}
+set route_repair_options {-slew_margin 20 -cap_margin 10 -max_wire_length 120}
 set route_repair_rounds 2
 # No blocked margin around the partitions: two gcells on each side took a
 # third of every 12 um channel and sent the channel nets round the partitions

@@ -118,6 +118,13 @@ proc port_tree_node {group sinks} {
 # channel first, then along the group's own channel
 proc build_port_trees {} {
   global port_tree_sinks port_tree_roots centre_net trunk_x trunk_y port_tree_index dbu
+  # The tree builder's leaf buffers off partition crossings first, where the
+  # level asks for it: that step repairs the clock nets for wire length
+  # again, which must leave the port trees and their feed as built here
+  if { [info exists ::clock_crossing_leaves] && $::clock_crossing_leaves } {
+    source flow/scripts/clock_crossings.tcl
+    move_leaf_buffers_off_partition_crossings
+  }
   dict for {group sinks} $port_tree_sinks {
     set first [expr {$port_tree_index + 1}]
     lassign [port_tree_node $group $sinks] x y root

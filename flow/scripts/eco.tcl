@@ -78,6 +78,11 @@ proc stronger_cell {master} {
   return $best
 }
 if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
+  # Judge the slew below the Liberty limit where the level gives a sizing
+  # limit, for the pins that this extraction reads just under sign-off's
+  if { [info exists eco_slew_sizing_limit] } {
+    set_max_transition $eco_slew_sizing_limit [current_design]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     sta::with_output_to_variable text { report_check_types -max_slew -violators }
     set drivers {}
@@ -114,6 +119,11 @@ if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
     if { $sized == 0 } {
       break
     }
+  }
+  # Back to the Liberty limits (320 ps): the design limit counts only where
+  # it is the lower one
+  if { [info exists eco_slew_sizing_limit] } {
+    set_max_transition 1000 [current_design]
   }
   report_check_types -max_slew -max_capacitance -violators
 }
