@@ -273,7 +273,8 @@ four-state-netlist:
 	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist
 
 # Sign-off: both levels to GDS, the sign-off command on each, then the own
-# scripts; every step runs, and the target fails if any of them failed. The
+# scripts; every step runs, and the target fails if any of them failed. Both
+# sign-off runs write their figures to runs/signoff.csv. The
 # partition is signed off while the top is built, and the netlist simulations
 # run beside the top's sign-off.
 SIGNOFF_CORES ?= 10
@@ -281,13 +282,13 @@ SIGNOFF_CORES ?= 10
 signoff: final-chain abstract-chain
 	status=0; \
 	mkdir -p $(BUILD)/logs; \
-	signoff run signoff/pnc_chain.toml -j 5 > $(BUILD)/logs/signoff_pnc_chain.log 2>&1 & chain_job=$$!; \
+	signoff run signoff/pnc_chain.toml -j 5 --record > $(BUILD)/logs/signoff_pnc_chain.log 2>&1 & chain_job=$$!; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	wait $$chain_job || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff_pnc_chain.log; \
 	{ $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory four-state && \
 	  $(MAKE) --no-print-directory four-state-netlist; } > $(BUILD)/logs/simulations.log 2>&1 & simulation_job=$$!; \
-	signoff run signoff/pnc_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/pnc_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	wait $$simulation_job || status=1; \
 	cat $(BUILD)/logs/simulations.log; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
