@@ -858,11 +858,20 @@ wires (17 ps early on r16). Its figures then come within 2 ps of
 sign-off's (r16: -14.1 against -12.4 ps at FF, +17.5 ps of setup in both),
 so it repairs hold with a margin of 5 ps. That covers the 2 ps of
 disagreement and leaves 3 ps for the wires of the new buffers, which the
-repair times on global-route estimates until they are routed. The ECO adds no slew
-buffers, because those that it would place in the central channel drive
-new nets that the router cannot finish there (probe p10). It sizes up the
+repair times on global-route estimates until they are routed. The ECO does not
+run the general slew repair, because the buffers that it placed in the
+central channel drove new nets that the router could not finish there
+(probe p10: 23 slew buffers, 1,188 router violations left). It sizes up the
 drivers of the last slew misses instead, each to the cell of the same
-function and threshold voltage with at least twice its drive.
+function and threshold voltage with at least twice its drive, and gives
+each load that is still over the limit one BUFx12f at the middle of the
+shortest path from its driver through the channels (a 4 um grid round the
+partitions). Sizing cannot reach a wire that dominates its slew; the
+router takes such a net round the partitions, so the middle of the
+channel path, not of the straight line, halves its wire. On probe p17's
+global routes the one such net, from the west edge at (10, 171) um to the
+channel east of ``u_chain4`` at (141, 156) um (435 ps), got its buffer at
+(82, 206) um, the middle of 224 um of path.
 
 Slew is therefore repaired in the route stage, with two rules beyond the
 20% slew margin. No driver of the top may carry more than 120 um of wire,

@@ -77,6 +77,150 @@ proc stronger_cell {master} {
   }
   return $best
 }
+# Slew buffers: the shortest path between two points on a grid of step um
+# cells that avoids the partitions, and its middle point in um, or {} for a
+# path of fewer than four cells
+proc channel_path_middle {x0 y0 x1 y1 boxes step} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set columns [expr {int(ceil([$die xMax] / double($dbu) / $step))}]
+  set rows [expr {int(ceil([$die yMax] / double($dbu) / $step))}]
+  set blocked [dict create]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    for {set i [expr {int($bx0 / $step)}]} {$i <= int($bx1 / $step) && $i < $columns} {incr i} {
+      for {set j [expr {int($by0 / $step)}]} {$j <= int($by1 / $step) && $j < $rows} {incr j} {
+        set cx [expr {($i + 0.5) * $step}]
+        set cy [expr {($j + 0.5) * $step}]
+        if { $cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1 } {
+          dict set blocked "$i,$j" 1
+        }
+      }
+    }
+  }
+  set start "[expr {int($x0 / $step)}],[expr {int($y0 / $step)}]"
+  set goal "[expr {int($x1 / $step)}],[expr {int($y1 / $step)}]"
+  dict unset blocked $start
+  dict unset blocked $goal
+  set parent [dict create $start {}]
+  set queue [list $start]
+  set head 0
+  while { $head < [llength $queue] } {
+    set cell [lindex $queue $head]
+    incr head
+    if { $cell eq $goal } {
+      break
+    }
+    lassign [split $cell ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      set next "$ni,$nj"
+      if { $ni < 0 || $nj < 0 || $ni >= $columns || $nj >= $rows
+           || [dict exists $blocked $next] || [dict exists $parent $next] } {
+        continue
+      }
+      dict set parent $next $cell
+      lappend queue $next
+    }
+  }
+  if { ![dict exists $parent $goal] } {
+    return {}
+  }
+  set path {}
+  for {set cell $goal} {$cell ne {}} {set cell [dict get $parent $cell]} {
+    lappend path $cell
+  }
+  if { [llength $path] < 4 } {
+    return {}
+  }
+  lassign [split [lindex $path [expr {[llength $path] / 2}]] ,] i j
+  return [list [expr {($i + 0.5) * $step}] [expr {($j + 0.5) * $step}] [expr {[llength $path] * $step}]]
+}
+
+proc slew_violating_pins {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc slew_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
+  # insert_buffer asks the legalizer for a position, which stops on one that
+  # has not been set up (SIGFPE); a legalization with every cell locked sets
+  # it up and moves nothing
+  set statuses {}
+  foreach inst [$block getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  set loads [dict create]
+  set nets [dict create]
+  foreach name [slew_violating_pins] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      continue
+    }
+    set net_name [get_full_name $net]
+    dict set nets $net_name $net
+    dict lappend loads $net_name $pin
+  }
+  set inserted 0
+  dict for {net_name pins} $loads {
+    set net [dict get $nets $net_name]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      continue
+    }
+    # Pin locations come in metres
+    lassign [sta::pin_location $driver] dx dy
+    lassign [sta::pin_location [lindex $pins 0]] lx ly
+    set middle [channel_path_middle [expr {$dx * 1e6}] [expr {$dy * 1e6}] \
+      [expr {$lx * 1e6}] [expr {$ly * 1e6}] $boxes 4.0]
+    if { $middle eq {} } {
+      utl::warn FLW 761 "No channel path for a slew buffer on $net_name."
+      continue
+    }
+    lassign $middle x y length
+    incr inserted
+    # Placed by hand: insert_buffer with -location stops on a legalizer that
+    # has not been set up (SIGFPE in the legal position search)
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -buffer_name eco_slew_$inserted -net_name eco_slew_net_$inserted]]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 762 [format "Slew buffer %s on %s at (%.1f, %.1f) um, the middle of %.0f um of channel path, for %d loads." \
+      [$buffer getName] $net_name $x $y $length [llength $pins]]
+  }
+  utl::info FLW 763 "Inserted $inserted slew buffers."
+  return $inserted
+}
+
 if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
   # Judge the slew below the Liberty limit where the level gives a sizing
   # limit, for the pins that this extraction reads just under sign-off's
@@ -120,6 +264,15 @@ if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
       break
     }
   }
+  report_check_types -max_slew -max_capacitance -violators
+
+  # A wire that dominates its slew gains nothing from a stronger driver
+  # (r19: 352.9 ps at the end of 148 um along the west edge, after BUFx3 to
+  # BUFx6f). Each load still over the limit gets one buffer at the middle of
+  # the shortest path from its driver through the channels, since the router
+  # takes such a net round the partitions between them.
+  slew_buffers
+
   # Back to the Liberty limits (320 ps): the design limit counts only where
   # it is the lower one
   if { [info exists eco_slew_sizing_limit] } {
