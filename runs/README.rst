@@ -56,6 +56,9 @@ p14    pnc_top     global rt.  +0.4    0         +15.0     0         n/a       n
 r19    pnc_top     global rt.  +3.6    0         +15.0     0         n/a       n/a       r16's tree, wire cap 150 um, two more rounds
 r19    pnc_top     detail rt.  +24.5   0         -6.2      0         0         n/a       own extraction; 12 slew pins, worst 351.9 ps
 r19    pnc_top     sign-off    +25.3   0         +5.0      0         0         3,618     ECO sizing; 2 slew pins, worst 352.9 ps; IR 1.56%
+p16    pnc_top     global rt.  +1.45   0         +15.0     0         n/a       n/a       p13's placement, 6 leaf buffers off crossings; 2 slew pins
+p17    pnc_top     global rt.  -0.22   n/a       +15.0     0         n/a       n/a       tree repair taken out, 26 leaves moved, cap 120 um; 2 slew pins
+p18    pnc_top     clock tree  n/a     n/a       n/a       n/a       n/a       n/a       registers moved too: 27 sinks, none left across a partition
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -67,7 +70,7 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``, ``r15_top_bus_stages.rst``,
 ``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09),
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
-``r19_top_route_slew.rst`` (with probes p13 and p14);
+``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r19), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and

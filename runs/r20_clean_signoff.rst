@@ -31,9 +31,10 @@ probe  clock-tree step                                  sinks moved, left    at 
 p16    leaf buffers moved after the tree builder's      6, then 0            +1.45 / +15.0 ps; 2 pins over
        repair, then repaired again                                           320 ps: ``wire14260/A`` 432 ps,
                                                                              ``_17851_/A`` 384 ps
-p17    repair buffers taken out first, leaf buffers     26, 1 (a register)   not routed
-       moved, then repaired
-p18    as p17, registers moved too                      27, 0                see below (wire cap 120 um)
+p17    repair buffers taken out first, leaf buffers     26, 1 (a register)   -0.22 / +15.0 ps (wire cap
+       moved, then repaired                                                  120 um); 2 pins: ``wire13459/A``
+                                                                             435 ps, ``wire14274/A`` 378 ps
+p18    as p17, registers moved too                      27, 0                not routed; r20 took it
 =====  ===============================================  ===================  =================================
 
 In p16 the crossing had moved into the repair chain: ``wire14266`` in the
@@ -46,3 +47,15 @@ branch west of ``u_chain3``. p18 moves registers as well, to the nearest
 net of the tree that clocks registers: 27 sinks moved (26 leaf buffers, one
 register), 28 to 261 um, none left. Eight leaf buffers moved to a branch
 of the level above, one stage earlier.
+
+Of p17's two slew pins, ``wire14274/A`` is the register's clock net that
+p18 then mended. ``wire13459/A`` is a signal net of the route stage's own
+repair: ``wire16445`` on the west edge at (10, 171) um drives
+``wire13459`` in the channel east of ``u_chain4`` at (141, 156) um, which
+the router takes round ``u_chain4`` through the central channel, about
+224 um. Its driver is a BUFx16f already, so the ECO's sizing cannot reach
+it. The ECO now gives each load still over the sizing limit one BUFx12f at
+the middle of the shortest channel path from its driver (a 4 um grid round
+the partitions); tried on p17's global routes, it put that net's buffer at
+(82, 206) um in the central channel, and the placement estimate then read no slew
+miss.

@@ -280,6 +280,84 @@ if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
   }
   report_check_types -max_slew -max_capacitance -violators
 }
+# Registers far from the driver of their clock net, such as those that the
+# clock-tree stage moved off an upper net to a leaf buffer 40 to 120 um away
+# (r20: 77.0 ps of clock slew at TT at u_ring_reset.synchronized_n_reg/CLK,
+# 120 um from its leaf buffer, against 60 ps), each get a clock buffer of
+# their own beside them, fed from the net that feeds their leaf buffer, so
+# that they keep the number of stages and the long wire carries one buffer
+# input on the clock layers.
+proc clock_sink_buffers {distance master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $dbu}]
+  set moves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    # The level's own scripted trees (port trees, port balance) keep their
+    # leaves as balanced
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+         || [string match clock_* [$driver getName]] || [string match port_clock_* [$driver getName]] } {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if { $parent == "NULL" || [$parent getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match ICG* $cell]
+           || [[$iterm getMTerm] getName] ne "CLK" } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { abs($x - $dx) + abs($y - $dy) > $limit } {
+        lappend moves [list $iterm $net $parent [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $master]
+  set index 0
+  foreach move $moves {
+    lassign $move iterm net parent length
+    incr index
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_clock_$index"]
+    set local [odb::dbNet_create $block "eco_clock_net_$index"]
+    $local setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $local
+    $iterm disconnect
+    $iterm connect $local
+    utl::info FLW 764 [format "Clock buffer eco_clock_%d for %s, %.1f um from the driver of %s, fed from %s." \
+      $index [$inst getName] $length [$net getName] [$parent getName]]
+  }
+  utl::info FLW 765 "Gave $index far registers a clock buffer of their own."
+  return $index
+}
+# A leaf cluster spans at most 20 um (clock_cluster_diameter), so 40 um
+# finds only registers hung on a leaf from elsewhere
+if { ![info exists eco_clock_sink_distance] } {
+  set eco_clock_sink_distance 40
+}
+if { ![info exists eco_clock_sink_buffer] } {
+  set eco_clock_sink_buffer BUFx4_ASAP7_75t_R
+}
+clock_sink_buffers $eco_clock_sink_distance $eco_clock_sink_buffer
+
 repair_timing -setup -verbose
 foreach mode [hold_repair_modes] {
   read_constraints $mode
