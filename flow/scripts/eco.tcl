@@ -358,12 +358,19 @@ if { ![info exists eco_clock_sink_buffer] } {
 }
 clock_sink_buffers $eco_clock_sink_distance $eco_clock_sink_buffer
 
-repair_timing -setup -verbose
+# Repair setup with a margin too, since the ECO's extraction and sign-off's
+# differ by a picosecond or two (r20's second ECO left one endpoint at
+# -0.1 ps at sign-off), and again after the hold buffers
+if { ![info exists eco_setup_margin] } {
+  set eco_setup_margin 5
+}
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 foreach mode [hold_repair_modes] {
   read_constraints $mode
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 read_constraints
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 # Legalize with every cell that the repair left alone locked, so that only
 # new and resized cells move. A moved cell can land under the wires of nets
