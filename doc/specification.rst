@@ -890,3 +890,17 @@ the incremental route can lay a new buffer's whole net on M2 and M3.
 The ECO's sizing judges slew at 300 ps, 20 ps under the Liberty limit: r19's
 sign-off read 320.6 ps at ``_14292_/Y``, a pin that the ECO's own
 extraction had left under 320 ps.
+
+Two more ECO steps came from run r20's sign-off runs. The clock-tree stage
+moves a register that hangs on an upper tree net to the nearest leaf buffer
+that the net drives; on the ring clock's small tree that buffer was 42 to
+120 um away, and the leaf net, routed on the signal layers, gave 77.0 ps of
+clock slew at TT against 60 ps. The ECO therefore gives each register over
+40 um from its leaf driver (a leaf cluster spans at most 20 um) a BUFx4
+beside it, fed from the net that feeds its leaf buffer, so that the number
+of stages stays and the long wire carries one buffer input on the clock
+layers (r20: 8 registers). And it repairs setup with a 5 ps margin before
+and after the hold repair, since its extraction and sign-off's differ by a
+picosecond or two: without the margin r20 missed by 0.1 ps on one bus
+path, whose launch clock comes through a leaf buffer moved 226 um off a
+partition crossing.

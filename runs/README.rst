@@ -59,6 +59,10 @@ r19    pnc_top     sign-off    +25.3   0         +5.0      0         0         3
 p16    pnc_top     global rt.  +1.45   0         +15.0     0         n/a       n/a       p13's placement, 6 leaf buffers off crossings; 2 slew pins
 p17    pnc_top     global rt.  -0.22   n/a       +15.0     0         n/a       n/a       tree repair taken out, 26 leaves moved, cap 120 um; 2 slew pins
 p18    pnc_top     clock tree  n/a     n/a       n/a       n/a       n/a       n/a       registers moved too: 27 sinks, none left across a partition
+r20    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS from a clean clone by make signoff; release bars pass
+r20    pnc_top     global rt.  -18.1   n/a       +15.0     0         n/a       n/a       p18's tree step, wire cap 120 um; 2 slew pins, worst 434.7 ps
+r20    pnc_top     sign-off    n/a     n/a       n/a       0         n/a       n/a       ECO 71d5c33: no slew miss; clock slew 77.0 ps at TT on 3 pins; stopped
+r20    pnc_top     sign-off    -0.1    -0.1      +4.5      0         0         3,773     ECO 9682389: SIGNOFF FAIL on 1 setup endpoint; IR 1.50%, 487.8 mW
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -72,13 +76,13 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r19), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r20, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.
-``signoff.csv`` is the sign-off's own record: the partition's passing run r14 and the top's run r19. Its
-``power_mw`` of r19 (13.7 mW) leaves out the partitions, because their own sign-off run was not in
-r19's build area (r18, with it: 487.4 mW).
+``signoff.csv`` is the sign-off's own record, written by the two sign-off runs of ``make signoff`` in
+run r20 (the top's with the ECO of commit 9682389). ``r20_manifest.tsv`` is the manifest that
+``make handoff RUN=r20`` wrote (by ``scripts/handoff/manifest.py``) inside that ``make signoff``.
 
 The continuous-integration run of commit b786993 took 18.8 minutes in a clean
 checkout with an empty HOME and ran to its end with no failing step in its

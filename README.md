@@ -15,72 +15,86 @@ The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
-`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r19) show the
+`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r20, final) show the
 cell density, the macros and the clock nets of each level (`make pictures`).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not.
+The design is **not signed off**: the partition is, the top misses by
+0.1 ps of setup on one path in its last complete sign-off run.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** (run r17, rebuilt from a
-clean clone of commit 324d518, whose partition inputs are those of every
-later commit; figures, views and netlist equal to runs r07, r09, r13 and
-r14): 0 router violations, DRC and LVS clean, setup +9.9 ps, hold +3.1 ps,
-static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps. Its scan chains
-flush on the final netlist, and `make handoff-chain` writes its hand-off
-package.
+Run r20 (`runs/r20_clean_signoff.rst`) is the first `make signoff` from a
+clean clone: the partition from synthesis, the top from synthesis on the
+partition's views, through the route and ECO stages, GDS, both sign-off
+runs (with `--record`), the scan flush, the four-state runs, the floorplan
+and withdrawn-shape checks, the hand-off and flat timing. The partition was
+made at commit 2dd76b5 and the top at 2207921 (the clock-tree fix of
+f36c4c9); the ECO stage ran again at 71d5c33 and 9682389. Each of those
+later commits changes inputs of later stages only, and the stages rerun
+when their inputs' content changes, so `make signoff` at 9682389 gives the
+same databases.
 
-The top, `pnc_top`, was last signed off in run r19
-(`runs/r19_top_route_slew.rst`): run r16's clock-tree database (commit
-b786993, built on the partition's views, which equal r17's) through the
-route stage of commit c232d2c, which caps every driver's wire at 150 um and
-repairs again on the new buffers' routes, and the ECO stage of commit
-24f60e2, which sizes up the drivers of the last slew misses and repairs
-hold at a 5 ps margin. Its full sign-off run (`signoff run
-signoff/pnc_top.toml -j 14 --record`, against the RTL of commit 5f4ee62,
-whose sequencer register names r16's netlist keeps) gives SIGNOFF FAIL with
-27 checks passed, levels failed and electrical open. Levels failed only
-because that worktree's build area lacked the partition's own sign-off run;
-with r17's run in place, `signoff run --only levels` passes, so the top is
-open on slew alone.
-Open is slew on 2 pins at SS, worst 352.9 ps at `_17854_/A` at the end of
-148 um of wire along the west edge, where sizing its driver to BUFx6f did not
-help, and 320.6 ps at `_14292_/Y` (r18: 27 pins, worst 494.7 ps). Routing,
-LVS, the static drop (1.45% VDD, 1.56% VSS, an estimate on the typical SRAM model),
-crossings, clocks, equivalence, the benches and every timing check pass:
-setup +25.3 ps at SS, hold +5.0 ps at FF and +13.5 ps at TT. DRC passes on
-the deck's 568 sampled windows, and the clock slew is 51.8 ps. The ECO's
-incremental route ended with 476 router markers near the west edge (after
-the scan enable net was routed again on a DRT-1231), which sign-off's
-routing check does not count. The top's 20 scan chains flush on r19's final
-netlist, its four-state netlist run passes, its floorplan checks (21) and the withdrawn-shape check pass, and
-`make handoff-top RUN=r19` wrote its views. Flat timing across the hierarchy (r19 with the partition's r17, the top's
-port budgets from its hand-off constraints) passes: setup +16.6 ps at SS,
-hold +1.2 ps at FF, in both modes. It used to read the budgets from the
-project's SDC, whose reference register, the one nearest the mean clock
-arrival, lies inside a partition across the flat netlist, 40 ps later than
-the top's own (r18: -19.5 ps on the `fft_frame` port path).
-The RTL is frozen at commit 164252c, with the bus-stage resets of commit
-59ec96a and the sequencer's input register of commit 7afaff5 (since ecac9e9
-a `pnc_pipe` stage, with the same registers under new names), and both dies
-are fixed figures of the floorplan stages. Built from the current RTL, the
-top's clock tree holds a clock net at 514 ps of slew (probe p13), so a
-clean build of the top is not yet known to pass. Every open item is in
-`signoff/pending` with its figure.
+The partition, `pnc_chain`, gives **SIGNOFF PASS** in r20, 28 checks
+passed, and passes the release bars (`signoff run signoff/pnc_chain.toml
+--release`, 29 checks passed). Its figures, views and netlist equal runs
+r07, r09, r13, r14 and r17: 0 router violations, DRC and LVS clean, setup
++9.9 ps, hold +3.1 ps, static drop 0.20%, clock slew 46.6 ps, port skew
+49.7 ps.
 
-The flow's own timing now agrees with sign-off's. The constraints set the
-port budgets against the mean register clock arrival, and the ECO and the
-partition views read them again once the wires are read; read before, they
-put the top's scan input 17 ps early, and the flow read -29.3 ps of hold
-where sign-off read -12.4 ps. The ECO times the routed top from an
-extraction in a session of its own, since extraction rewrites the wires it
-measures (OpenROAD bug report "extract_parasitics corrupts the routing it
-measures"); in one session with the router it left
-58,239 violations a tenth into the first pass. `make signoff` now signs off
-the partition while the top is built, runs the top through the ECO stage
-and signs it off once, but no clean run of it has been made: the partition
-takes about 90 minutes, the top about 80, the ECO 70 and the top's sign-off
-45 to 60.
+The top, `pnc_top`, gives SIGNOFF FAIL in r20 (ECO of commit 9682389): 27
+checks passed; slack failed on one endpoint, setup -0.1 ps at SS in `func`
+(`g_chain[3].fft_stage_data[80]_reg` to `chain_fft_data[106]_reg`), and
+electrical failed only because the pending row `pnc_top:electrical` no
+longer covers a miss (no slew pin is over its limit; the row is now
+removed). Every other check passes: hold +4.5 ps at FF and +10.1 ps at TT,
+setup +395.8 ps in shift, clock slew 40.6 ps at TT, port skew 35.4 ps,
+static drop 1.50% (an estimate on the typical SRAM model), DRC on the
+deck's 568 sampled windows, LVS, routing with 0 router violations, power
+487.8 mW, crossings, equivalence, the benches and gate-level runs, and the
+levels check. `runs/signoff.csv` holds both levels' r20 figures.
+Run r21 takes r20's routed top through the ECO of commit dd5ddac, which
+repairs setup with a 5 ps margin before and after the hold repair; its ECO
+finished (none under the margin on its own extraction, 0 router
+violations). A first sign-off run of it passed slack (30 of 30) and was
+stopped after 15 checks to take the removed pending row; the full run had
+not ended when this was written, so the top is not known to pass, and the
+flat hold misses below are expected there too.
+
+The flow steps that this closure added:
+
+- Clock tree: the tree builder's branch nets drove leaf buffers across a
+  partition, whose wire the router takes round it unbuffered (probe p13:
+  514 ps at global routing). After the tree, its repair buffers are taken
+  out, leaf buffers and registers that their driver reaches only across a
+  partition move to the nearest net of the same tree on their side, and
+  the clock nets are repaired again (r20: 27 sinks moved, none left).
+- Route stage: driver wires capped at 120 um (r19 at 150 um left 352.9 ps
+  after 148 um on the west edge).
+- ECO: driver sizing judged at 300 ps; one buffer at the middle of the
+  channel path for each load that sizing leaves over the limit (r20: one);
+  a clock buffer of its own for each register over 40 um from its leaf
+  driver (r20's first sign-off: 77.0 ps of clock slew at TT on three
+  ring-clock registers 42 to 120 um from theirs); setup repaired with a
+  5 ps margin (r21).
+
+Own checks on r20: the scan chains flush at both levels, the RTL four-state
+runs pass at both levels, the partition's netlist four-state run fails as
+before (pending), the floorplan checks pass (21 of 21), the withdrawn-shape
+check passes (1,900 files and the cells of 1,177 GDS), and the memory map
+agrees with the RTL. The top's four-state netlist run was stopped by the
+partition's failure inside `make four-state-netlist`, and passes when run
+alone. Flat timing across the hierarchy fails in r20: hold -5.6 ps at FF
+on six FFT bus paths from the top into `u_chain5`, which the top's
+sign-off through the partition's timing view reads as met, and the same
+-0.1 ps of setup (pending row `flat_timing`). The SLVT share is 9.2% in
+the partition, 4.1% in the top and 8.9% in all.
+
+The flow's own timing agrees with sign-off's to a picosecond or two. The
+constraints set the port budgets against the mean register clock arrival,
+and the ECO and the partition views read them again once the wires are
+read. The ECO times the routed top from an extraction in a session of its
+own, since extraction rewrites the wires it measures (OpenROAD bug report
+"extract_parasitics corrupts the routing it measures").
 
 Known weaknesses, besides the pending items:
 
@@ -89,35 +103,35 @@ Known weaknesses, besides the pending items:
   can strand its end far from the leaves it has left.
 - The flow's global-route estimates read up to half the slew that sign-off
   reads on the channels' long wires (r18: 216 against 435 ps at the end of
-  180 um of M5). The route stage now caps every driver's wire at 150 um and
-  repairs again on the new buffers' routes, and the ECO sizes up the drivers
-  of what remains (r19), but the estimates themselves are not corrected.
-- The clock tree stage's own clock-net repair can leave a net that crosses a
-  partition row, which the router must take round the partition. Built from
-  the current RTL (probe p13), one such net read 514 ps of slew at five leaf
-  buffers at global routing. r16's tree, which r19 uses, has two such nets
-  (416 and 379 ps at global routing), and both pass on their routed wires at
-  sign-off. A clean build of the top from the current RTL is
-  therefore not yet known to pass.
+  180 um of M5). The route stage caps every driver's wire at 120 um and
+  repairs again on the new buffers' routes, and the ECO sizes up drivers and
+  buffers what remains at the middle of its channel path; the estimates
+  themselves are not corrected.
+- The clock-tree stage moves leaf buffers off partition crossings to the
+  nearest branch on their side, up to 261 um away and eight of them to a
+  branch of the level above (r20). The one setup miss of r20 launches
+  through such a leaf, 218 ps after its capture clock. The stage's move of
+  registers off upper nets can still put a register up to 120 um from its
+  leaf buffer; the ECO then gives it a buffer of its own.
 - The roots of the gated clock trees sit far from their ICGx1 clock gates: at
   global routing of r16 up to 320 ps of slew at a root buffer's input.
 - In every ECO on r16 (p10, p11) and in r19's the incremental route stopped
   with DRT-1231 on a scan enable pin of an unchanged register, and went on
   once the stage dropped that pin's net and routed it again; why the pin
-  loses its access point is not known. In r19 that second route ended with
-  476 router markers near the west edge, which sign-off's routing check,
-  LVS and the sampled DRC did not flag. Routing the die-wide scan enable net
-  again left p11 with 55 router markers (spacing on M2 near the west FFT
-  pins and the east strip's gated clock nets), which sign-off's routing
-  check does not count (r18's DRC passes).
+  loses its access point is not known. r20's two ECOs and r21's routed
+  without it.
 - The route stage repairs the partition's design rules and setup on port
   budgets read before any wires, as the ECO did before this change; the
   partition still signs off.
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
-- The top's hand-off (`make handoff-top`) has run on r18 and r19 and wrote
-  its 17 views each time; no release manifest is committed yet, since no
-  clean `make signoff` has run.
+- No release is made: the top is not signed off, the top's release run
+  (`signoff run --release`) has not run, and the commit is not tagged. The
+  hand-off of r20 (`make handoff RUN=r20` inside `make signoff`) wrote both
+  levels' views; its manifest is committed as `runs/r20_manifest.tsv`.
+- The ECO's sizing and slew buffers read the violators from the text of
+  `report_check_types`; a line in another format is skipped, which would
+  show as pins left over the limit rather than as an error.
 - The interface gave the sticky-clear handshake as eight ring cycles; the
   RTL ends it after six, and the interface now says so. The benches test
   second clears at gaps of 3 to 7 ring cycles.
@@ -135,12 +149,13 @@ Known weaknesses, besides the pending items:
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | setup +25.3 ps at SS, hold +5.0 ps at FF, met at every corner and mode | r19 |
-| top slew at SS | at most 320 ps | 2 pins over, worst 352.9 ps (r18: 27, 494.7 ps) | r19 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.45% VDD, 1.56% VSS (estimate, typical SRAM model) | r19 |
-| top DRC | clean | clean on the sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18; r19 |
+| top setup and hold, routed, extracted | met | setup -0.1 ps at SS in `func` on 1 endpoint, met elsewhere (shift +395.8 ps); hold +4.5 ps at FF, +10.1 ps at TT | r20 |
+| top slew at SS | at most 320 ps | no pin over (r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r20 |
+| top clock slew at TT, port skew | 60 ps, 50 ps | 40.6 ps, 35.4 ps | r20 |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.50% (estimate, typical SRAM model) | r20 |
+| top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20 |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
-| SLVT share | at most 32% | partition 9.2%, top 4.2%, in all 9.0% (final netlists) | r13 |
+| SLVT share | at most 32% | partition 9.2%, top 4.1%, in all 8.9% (final netlists) | r20 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
@@ -148,11 +163,10 @@ Known weaknesses, besides the pending items:
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
-stages of commit 8d52a0e), r13, r14 and r17, which gave the same figures; its
-gate-level runs pass there. The top's are from its sign-off run r19 (r16's
-RTL and clock tree of commit b786993, route stage of commit c232d2c, ECO
-stage of commit 24f60e2), on extracted wires, unless the row names another
-run.
+stages of commit 8d52a0e), r13, r14, r17 and r20, which gave the same
+figures; its gate-level runs pass there. The top's are from its sign-off
+run r20 (the `make signoff` of commits 2207921 and 9682389 described under
+Status), on extracted wires, unless the row names another run.
 
 ## Tools
 
