@@ -185,7 +185,14 @@ voltage), 99 hold buffers, none under the margin after it; the incremental
 route went from 717 violations to 0. A first sign-off run of r21 at
 dd5ddac passed slack (30 of 30) and failed electrical only on the pending
 row ``pnc_top:electrical``; it was stopped after 15 checks, the row was
-removed (commit e85c91e), and the full run started again. That run had
-not ended when this record was written, so r21 has no verdict here, and
-its flat timing has not run; the ECO's hold margin is unchanged, so the
-flat hold misses of r20 are expected there too.
+removed (commit e85c91e), and the full run started again
+(``signoff run signoff/pnc_top.toml -j 12 --record``). It passed all 19
+checks that it reached (lock, size, structure, design, placement,
+crossings, parasitics, electrical 13 of 13, slack 30 of 30, corners,
+equiv, coverage, grid, bench, constrained, clocks 16 of 16, exceptions,
+sdc, macros) and was stopped before power, gatesim, rtl, routing, lvs, ir,
+mutants, drc, levels and goals, to land within the session. r21 therefore
+has no verdict, and its own checks and flat timing have not run; the
+ECO's hold margin is unchanged, so the flat hold misses of r20 are
+expected there too. r21's databases are in its build area
+(``5_2_eco.odb``, ``6_final.*``) for a sign-off run of their own.

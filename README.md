@@ -55,10 +55,13 @@ levels check. `runs/signoff.csv` holds both levels' r20 figures.
 Run r21 takes r20's routed top through the ECO of commit dd5ddac, which
 repairs setup with a 5 ps margin before and after the hold repair; its ECO
 finished (none under the margin on its own extraction, 0 router
-violations). A first sign-off run of it passed slack (30 of 30) and was
-stopped after 15 checks to take the removed pending row; the full run had
-not ended when this was written, so the top is not known to pass, and the
-flat hold misses below are expected there too.
+violations). Its full sign-off run (`signoff run signoff/pnc_top.toml -j
+12 --record`, commit e85c91e) passed all 19 checks it reached, among them
+electrical (13 of 13, no slew miss), slack (30 of 30) and clocks (16 of
+16), and was stopped before power, gate-level simulation, RTL, routing,
+LVS, IR, mutants and DRC, to land within the session. The top is
+therefore not known to pass, and the flat hold misses below are expected
+in r21 too, since its hold margin is unchanged.
 
 The flow steps that this closure added:
 
