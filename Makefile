@@ -201,7 +201,7 @@ $(TOP)/5_route.spef: $(TOP)/5_route_spef.sum
 	$(call openroad_stage,pnc_top,flow/scripts/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(ECO_SPEF) FORCE
-	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/clock_crossings.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
 	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(ECO_SPEF)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum

@@ -287,6 +287,7 @@ if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
 # their own beside them, fed from the net that feeds their leaf buffer, so
 # that they keep the number of stages and the long wire carries one buffer
 # input on the clock layers.
+source flow/scripts/clock_crossings.tcl
 proc clock_sink_buffers {distance master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -296,16 +297,11 @@ proc clock_sink_buffers {distance master} {
     if { [$net getSigType] ne "CLOCK" } {
       continue
     }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
     # The level's own scripted trees (port trees, port balance) keep their
     # leaves as balanced
+    set driver [clock_net_driver $net]
     if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-         || [string match clock_* [$driver getName]] || [string match port_clock_* [$driver getName]] } {
+         || [scripted_clock_buffer $driver] } {
       continue
     }
     set parent [[$driver findITerm A] getNet]
@@ -314,15 +310,13 @@ proc clock_sink_buffers {distance master} {
     }
     lassign [$driver getLocation] dx dy
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match ICG* $cell]
-           || [[$iterm getMTerm] getName] ne "CLK" } {
+      if { [$iterm isOutputSignal] || ![register_clock_pin $iterm] } {
         continue
       }
-      lassign [$inst getLocation] x y
-      if { abs($x - $dx) + abs($y - $dy) > $limit } {
-        lappend moves [list $iterm $net $parent [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+      lassign [[$iterm getInst] getLocation] x y
+      set length [expr {abs($x - $dx) + abs($y - $dy)}]
+      if { $length > $limit } {
+        lappend moves [list $iterm $net $parent [expr {$length / double($dbu)}]]
       }
     }
   }
