@@ -359,10 +359,32 @@ if { ![info exists eco_setup_margin] } {
   set eco_setup_margin 5
 }
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
+
+# Hold checks at the partitions' pins come from their timing views, which
+# carry no on-chip variation: write_timing_model leaves the derates out (probe
+# p19 wrote the FF view with and without them and got the same file). A view's
+# hold check therefore lacks 5% of the partition's clock insertion and of its
+# input path. On r20's final database the view read 16.3 ps of hold at
+# u_chain5/fft_data[26] where flat timing read -3.5 ps at the register behind
+# it: 19.8 ps, 10.3% of the view's 191.5 ps check. Hold repair derates the
+# views' hold checks by eco_chain_hold_check_derate, which covers that 10.3%
+# with about 9 ps to spare. Flat timing remains the check of the result.
+if { ![info exists eco_chain_hold_check_derate] } {
+  set eco_chain_hold_check_derate 1.15
+}
+proc derate_chain_hold_checks {derate} {
+  set views [get_lib_cells -quiet pnc_chain_*/pnc_chain]
+  if { [llength $views] == 0 } {
+    utl::error FLW 798 "No partition timing view to derate."
+  }
+  set_timing_derate -early -cell_check $derate $views
+}
 foreach mode [hold_repair_modes] {
   read_constraints $mode
+  derate_chain_hold_checks $eco_chain_hold_check_derate
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
+derate_chain_hold_checks 1.0
 read_constraints
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
