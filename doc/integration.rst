@@ -201,6 +201,19 @@ every arc. The views carry the partition's clock insertion delay as
 ``max_clock_tree_path`` on ``core_clk``, and the top's clock tree balances
 its own registers against it.
 
+The views carry no on-chip variation: OpenROAD's ``write_timing_model``
+leaves the timing derates of the constraints out, so a view's setup and hold
+checks and its clock-to-output arcs are the partition's figures without a
+derate.
+The parent's own derates then apply to the arcs but not to the checks. At a
+partition pin the hold check is short by the derate on the partition's
+clock insertion and input path: 19.8 ps, 10.3% of the check, on r20's worst
+boundary path at FF. The top's ECO repairs hold with the views' hold checks
+derated by 1.15 for that reason. A parent that times the partition or the top
+through these views should derate their hold checks likewise
+(``set_timing_derate -early -cell_check 1.15`` on the view cells), or time
+the hierarchy flat from the netlists and parasitics.
+
 Power
 -----
 

@@ -904,3 +904,27 @@ and after the hold repair, since its extraction and sign-off's differ by a
 picosecond or two: without the margin r20 missed by 0.1 ps on one bus
 path, whose launch clock comes through a leaf buffer moved 226 um off a
 partition crossing.
+
+The partition's timing views carry no on-chip variation. OpenROAD's
+``write_timing_model`` leaves the constraints' timing derates out: probe p19
+wrote the FF view of r20's partition with the derates and without them and
+got the same file. The hold check at a partition pin, the partition's clock
+insertion less its shortest input path plus the register's hold time, then
+lacks 5% of both. At r20's final database the top read +16.3 ps of hold at
+``u_chain5/fft_data[26]`` through the view, where flat timing read -3.5 ps
+at the register behind it: the flat check is 216.3 ps (294.6 ps of derated
+clock, 84.3 ps of derated input path, 6.0 ps of hold) against the view's
+191.5 ps, and the slack differs by 19.8 ps, 10.3% of the view's check. Of
+the 24.8 ps between the checks, 18.4 ps is the missing derate; the rest
+comes from the clock pin's slew, which the view takes as zero, and from
+the driving cell on the data inputs, whose delay the view folds into the
+input path (2.6 ps at ``fft_first``, probe p19). The ECO's hold repair
+therefore derates the views' hold checks by 1.15 (``set_timing_derate
+-early -cell_check`` on the view cells), which covers the 10.3% with about
+9 ps to spare; on r20's final database that puts 24 partition-pin
+endpoints under the 5 ps margin, the six flat misses among them. The
+derate is the flow's margin only: sign-off times the views as written,
+and flat timing is the check of the boundary. Setup through the views is
+kinder in the same way, by 5% of the partition's input path and clock
+insertion at SS; flat setup across the boundary passes in r20, so the
+flow adds no setup derate.
