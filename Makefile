@@ -268,15 +268,20 @@ four-state:
 	tests/four_state/run.py pnc_top --out $(BUILD)/four_state/pnc_top_rtl
 
 # Four-state simulation of the final netlists, the top with the partition's netlist
+# Both levels run, and the target fails at the end if either failed
 four-state-netlist:
-	tests/four_state/run.py pnc_chain --netlist --out $(BUILD)/four_state/pnc_chain_netlist
-	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist
+	status=0; \
+	tests/four_state/run.py pnc_chain --netlist --out $(BUILD)/four_state/pnc_chain_netlist || status=1; \
+	tests/four_state/run.py pnc_top --netlist --out $(BUILD)/four_state/pnc_top_netlist || status=1; \
+	exit $$status
 
 # Sign-off: both levels to GDS, the sign-off command on each, then the own
 # scripts; every step runs, and the target fails if any of them failed. Both
 # sign-off runs write their figures to runs/signoff.csv. The
-# partition is signed off while the top is built, and the netlist simulations
-# run beside the top's sign-off.
+# partition is signed off while the top is built, and the scan and RTL
+# simulations run beside the top's sign-off. The netlist simulations run
+# after it, so that the top's netlist with its eight partition netlists does
+# not share the memory with a sign-off run of the top.
 SIGNOFF_CORES ?= 10
 
 signoff: final-chain abstract-chain
@@ -286,11 +291,13 @@ signoff: final-chain abstract-chain
 	$(MAKE) --no-print-directory final-top || status=1; \
 	wait $$chain_job || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff_pnc_chain.log; \
-	{ $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory four-state && \
-	  $(MAKE) --no-print-directory four-state-netlist; } > $(BUILD)/logs/simulations.log 2>&1 & simulation_job=$$!; \
+	{ simulation_status=0; $(MAKE) --no-print-directory scan-shift || simulation_status=1; \
+	  $(MAKE) --no-print-directory four-state || simulation_status=1; \
+	  exit $$simulation_status; } > $(BUILD)/logs/simulations.log 2>&1 & simulation_job=$$!; \
 	signoff run signoff/pnc_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	wait $$simulation_job || status=1; \
 	cat $(BUILD)/logs/simulations.log; \
+	$(MAKE) --no-print-directory four-state-netlist || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	CHAIN_ODB=$(CHAIN)/6_final.odb TOP_ODB=$(TOP)/6_final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory handoff RUN="$(if $(RUN),$(RUN),$$(git rev-parse --short HEAD))" || status=1; \
