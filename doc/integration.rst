@@ -130,7 +130,7 @@ Inside the top, ``core_clk`` runs up a buffered trunk to the centre of the
 central channel and from there to the eight partition clock pins, which all
 see the same number of stages and the same wire. Each partition's registers
 see their clock, on average, 466.5 ps after the partition pin at SS, 333.4
-ps at TT and 257.8 ps at FF (routed partition, runs r13 and r20; the partition's
+ps at TT and 257.8 ps at FF (routed partition, runs r13, r20 and r22; the partition's
 views carry this as ``max_clock_tree_path``). The top's own registers are
 delayed to match the partitions' registers, so the insertion delay that you
 see from the ``core_clk`` pin is that of the partitions' registers. The top's

@@ -63,6 +63,10 @@ r20    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7
 r20    pnc_top     global rt.  -18.1   n/a       +15.0     0         n/a       n/a       p18's tree step, wire cap 120 um; 2 slew pins, worst 434.7 ps
 r20    pnc_top     sign-off    n/a     n/a       n/a       0         n/a       n/a       ECO 71d5c33: no slew miss; clock slew 77.0 ps at TT on 3 pins; stopped
 r20    pnc_top     sign-off    -0.1    -0.1      +4.5      0         0         3,773     ECO 9682389: SIGNOFF FAIL on 1 setup endpoint; IR 1.50%, 487.8 mW
+p19    pnc_top     views       n/a     n/a       n/a       n/a       n/a       n/a       views lack on-chip variation: flat hold 19.8 ps worse at a pin
+r22    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7,308     SIGNOFF PASS, figures equal r20; release bars pass
+r22    pnc_top     sign-off    +3.0    0         +4.6      0         0         3,776     ECO 54c07ca: SIGNOFF PASS, flat timing passes; 137 hold buffers
+r22    pnc_top     release     +3.0    0         +4.6      0         0         3,776     signoff run --release: SIGNOFF PASS, 30 passed; tagged v1.0
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -74,9 +78,10 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r14_port_trees_detours.rst``, ``p04_bus_stage_placement.rst``, ``r15_top_bus_stages.rst``,
 ``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09),
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
-``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18);
+``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
+``r22_release.rst`` (with probe p19);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r20, final database), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.

@@ -170,8 +170,9 @@ r20's hand-off SDC) fails in three of its four sessions:
 The hold misses are FFT bus paths from the top's last bus stage into
 ``u_chain5``, which the top's sign-off, through the partition's timing
 view, reads as met (+4.5 ps at FF is the top's worst). The view reads
-these paths about 10 ps kinder than the flat netlist, more than the ECO's
-5 ps hold margin. The SLVT share passes (partition 9.2%, top 4.1%, all
+these paths kinder than the flat netlist, by more than the ECO's 5 ps hold
+margin: about 10 ps by the first reading, 19.8 ps as probe p19 measured it
+(``r22_release.rst``). The SLVT share passes (partition 9.2%, top 4.1%, all
 8.9%). ``make signoff`` exited with status 2.
 
 Run r21

@@ -15,53 +15,69 @@ The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
-`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r20, final) show the
+`runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r22, final) show the
 cell density, the macros and the clock nets of each level (`make pictures`).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top misses by
-0.1 ps of setup on one path in its last complete sign-off run.
+**Release 1.0: both levels are SIGNOFF PASS** in run r22
+(`runs/r22_release.rst`), and both pass the release bars (`signoff run
+--release`). The tag `v1.0` marks the release commit; the figures below
+come from r22 unless a row names another run.
 
-Run r20 (`runs/r20_clean_signoff.rst`) is the first `make signoff` from a
-clean clone: the partition from synthesis, the top from synthesis on the
-partition's views, through the route and ECO stages, GDS, both sign-off
-runs (with `--record`), the scan flush, the four-state runs, the floorplan
-and withdrawn-shape checks, the hand-off and flat timing. The partition was
-made at commit 2dd76b5 and the top at 2207921 (the clock-tree fix of
-f36c4c9); the ECO stage ran again at 71d5c33 and 9682389. Each of those
-later commits changes inputs of later stages only, and the stages rerun
-when their inputs' content changes, so `make signoff` at 9682389 gives the
-same databases.
+Run r22 is `make signoff RUN=r22` on a clean clone of commit 54c07ca that
+took a copy of run r20's build area. r20 (`runs/r20_clean_signoff.rst`) was
+the first `make signoff` from a clean clone, both levels from synthesis.
+Stages rerun when their inputs' content changes, and between r20 and
+54c07ca only the top's ECO script changed, so r22 ran the top's ECO, final
+stage and GDS again, then both sign-off runs (with `--record`), the own
+checks and the hand-off; every earlier stage is r20's. During the run the
+clone took commits 85abc55 and ca6d47f (documents and `runs/signoff.csv`),
+which change no stage's input, and the release runs ran at ca6d47f. The
+release commit differs from ca6d47f in documents and in the order of the
+simulations inside `make signoff` (9580837) only. A `make signoff` from a
+clean checkout of the release commit rebuilds the same databases from
+synthesis (r20 took about 3 hours of flow on 12 cores, then about an
+hour of sign-off); that whole rebuild was not run at the release commit.
 
-The partition, `pnc_chain`, gives **SIGNOFF PASS** in r20, 28 checks
-passed, and passes the release bars (`signoff run signoff/pnc_chain.toml
---release`, 29 checks passed). Its figures, views and netlist equal runs
-r07, r09, r13, r14 and r17: 0 router violations, DRC and LVS clean, setup
-+9.9 ps, hold +3.1 ps, static drop 0.20%, clock slew 46.6 ps, port skew
-49.7 ps.
+The partition, `pnc_chain`: **SIGNOFF PASS**, 28 checks passed, and
+`signoff run signoff/pnc_chain.toml --release`: SIGNOFF PASS, 29 checks
+passed. Its figures, views and netlist equal runs r07, r09, r13, r14, r17
+and r20: 0 router violations, DRC and LVS clean, setup +9.9 ps, hold
++3.1 ps, static drop 0.20%, clock slew 46.6 ps, port skew 49.7 ps.
 
-The top, `pnc_top`, gives SIGNOFF FAIL in r20 (ECO of commit 9682389): 27
-checks passed; slack failed on one endpoint, setup -0.1 ps at SS in `func`
-(`g_chain[3].fft_stage_data[80]_reg` to `chain_fft_data[106]_reg`), and
-electrical failed only because the pending row `pnc_top:electrical` no
-longer covers a miss (no slew pin is over its limit; the row is now
-removed). Every other check passes: hold +4.5 ps at FF and +10.1 ps at TT,
-setup +395.8 ps in shift, clock slew 40.6 ps at TT, port skew 35.4 ps,
-static drop 1.50% (an estimate on the typical SRAM model), DRC on the
+The top, `pnc_top`: **SIGNOFF PASS**, 29 checks passed, and `signoff run
+signoff/pnc_top.toml --release`: SIGNOFF PASS, 30 checks passed. Setup +3.0 ps at SS in
+`func` and +395.2 ps in shift; hold +4.6 ps at FF, +10.0 ps at TT; worst
+slew 299.9 ps against 320 ps; clock slew 40.6 ps at TT; port skew 35.4 ps;
+static drop 1.50% (an estimate on the typical SRAM model); DRC on the
 deck's 568 sampled windows, LVS, routing with 0 router violations, power
 487.8 mW, crossings, equivalence, the benches and gate-level runs, and the
-levels check. `runs/signoff.csv` holds both levels' r20 figures.
-Run r21 takes r20's routed top through the ECO of commit dd5ddac, which
-repairs setup with a 5 ps margin before and after the hold repair; its ECO
-finished (none under the margin on its own extraction, 0 router
-violations). Its full sign-off run (`signoff run signoff/pnc_top.toml -j
-12 --record`, commit e85c91e) passed all 19 checks it reached, among them
-electrical (13 of 13, no slew miss), slack (30 of 30) and clocks (16 of
-16), and was stopped before power, gate-level simulation, RTL, routing,
-LVS, IR, mutants and DRC, to land within the session. The top is
-therefore not known to pass, and the flat hold misses below are expected
-in r21 too, since its hold margin is unchanged.
+levels check. `runs/signoff.csv` holds both levels' r22 figures.
+
+The change that closed the top is in the ECO's hold repair. The
+partition's timing views carry no on-chip variation (`write_timing_model`
+leaves the derates out; probe p19), so r20's top read +16.3 ps of hold at a
+partition pin where flat timing read -3.5 ps behind it. The ECO now
+derates the views' hold checks by 1.15 while it repairs hold: 137 hold
+buffers against r20's 99, and the worst flat hold across the boundary went
+from -5.6 ps to +14.3 ps.
+
+Own checks on r22: flat timing passes in all four sessions (setup +3.0 ps
+at SS, hold +4.6 ps at FF, in `func` and shift); the scan chains flush at
+both levels; the RTL four-state runs pass at both levels; the top's
+netlist four-state run passes (run alone, since the partition's netlist
+run stopped the target before it; the target now runs both); the
+floorplan checks pass (21 of 21); the withdrawn-shape check passes on the
+build and on every hand-off view; the memory map agrees with the RTL; the
+hand-off wrote 35 files (`runs/r22_manifest.tsv`); the SLVT share is 9.2% in
+the partition, 4.1% in the top and 8.9% in all.
+
+Not met, each in `signoff/pending` with its figure: the partition's
+netlist four-state run fails at cycle 3449 from X-pessimism
+(`four_state_simulation`); flat clock skew across the hierarchy is up to
+472.1 ps (`clock_skew`); the partition has 47,901 cells against the plan's
+24,000 (`partition_cells`). `make signoff` therefore exits with status 2.
 
 The flow steps that this closure added:
 
@@ -78,19 +94,8 @@ The flow steps that this closure added:
   a clock buffer of its own for each register over 40 um from its leaf
   driver (r20's first sign-off: 77.0 ps of clock slew at TT on three
   ring-clock registers 42 to 120 um from theirs); setup repaired with a
-  5 ps margin (r21).
-
-Own checks on r20: the scan chains flush at both levels, the RTL four-state
-runs pass at both levels, the partition's netlist four-state run fails as
-before (pending), the floorplan checks pass (21 of 21), the withdrawn-shape
-check passes (1,900 files and the cells of 1,177 GDS), and the memory map
-agrees with the RTL. The top's four-state netlist run was stopped by the
-partition's failure inside `make four-state-netlist`, and passes when run
-alone. Flat timing across the hierarchy fails in r20: hold -5.6 ps at FF
-on six FFT bus paths from the top into `u_chain5`, which the top's
-sign-off through the partition's timing view reads as met, and the same
--0.1 ps of setup (pending row `flat_timing`). The SLVT share is 9.2% in
-the partition, 4.1% in the top and 8.9% in all.
+  5 ps margin (r21); hold repaired with the partition views' hold checks
+  derated by 1.15, since the views carry no on-chip variation (r22).
 
 The flow's own timing agrees with sign-off's to a picosecond or two. The
 constraints set the port budgets against the mean register clock arrival,
@@ -112,8 +117,9 @@ Known weaknesses, besides the pending items:
   themselves are not corrected.
 - The clock-tree stage moves leaf buffers off partition crossings to the
   nearest branch on their side, up to 261 um away and eight of them to a
-  branch of the level above (r20). The one setup miss of r20 launches
-  through such a leaf, 218 ps after its capture clock. The stage's move of
+  branch of the level above (r20). r20's one setup miss (-0.1 ps) launched
+  through such a leaf, 218 ps after its capture clock; the ECO's setup
+  margin took that bus to +3.0 ps in r22. The stage's move of
   registers off upper nets can still put a register up to 120 um from its
   leaf buffer; the ECO then gives it a buffer of its own.
 - The roots of the gated clock trees sit far from their ICGx1 clock gates: at
@@ -128,10 +134,20 @@ Known weaknesses, besides the pending items:
   partition still signs off.
 - The partition's four-state netlist run fails from X-pessimism (pending row
   `four_state_simulation`).
-- No release is made: the top is not signed off, the top's release run
-  (`signoff run --release`) has not run, and the commit is not tagged. The
-  hand-off of r20 (`make handoff RUN=r20` inside `make signoff`) wrote both
-  levels' views; its manifest is committed as `runs/r20_manifest.tsv`.
+- The partition's timing views carry no on-chip variation
+  (`write_timing_model` leaves the derates out), and their hold checks
+  include the delay of the data inputs' driving cell (2.5 to 2.9 ps at FF,
+  probe p19). The top's sign-off times the partitions through these views
+  as written. The ECO makes up for it by derating the views' hold checks
+  by 1.15 during hold repair, a factor from one measured path (10.3% on
+  r20's worst), not from each pin; flat timing is the check, and passes
+  in r22 with +14.3 ps at the boundary. Setup through the views is kinder
+  in the same way; flat setup across the boundary has 47.8 ps in r22. Views
+  written with the variation, or without the driving cell, are not built:
+  either rewrites the views and reruns the top from synthesis.
+- The release databases come from r22, whose stages before the top's ECO
+  are r20's; a `make signoff` from a clean checkout of the release commit
+  has not been run end to end.
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
@@ -144,21 +160,22 @@ Known weaknesses, besides the pending items:
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07 |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); netlists of r18 (top) and r17 (partition), commit b83d6f8 |
-| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14, r17 |
-| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14, r17 |
+| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14, r17, r20, r22 |
+| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14, r17, r20, r22 |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
 | partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.20% (estimate, typical SRAM model) | r07 |
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
 | partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
 | partition utilization | 54% | 55.0% | r07 |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | setup -0.1 ps at SS in `func` on 1 endpoint, met elsewhere (shift +395.8 ps); hold +4.5 ps at FF, +10.1 ps at TT | r20 |
-| top slew at SS | at most 320 ps | no pin over (r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r20 |
-| top clock slew at TT, port skew | 60 ps, 50 ps | 40.6 ps, 35.4 ps | r20 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.50% (estimate, typical SRAM model) | r20 |
-| top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20 |
-| top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13 |
-| SLVT share | at most 32% | partition 9.2%, top 4.1%, in all 8.9% (final netlists) | r20 |
+| top setup and hold, routed, extracted | met | setup +3.0 ps at SS in `func`, +395.2 ps in shift; hold +4.6 ps at FF, +10.0 ps at TT (r20: setup -0.1 ps) | r22 |
+| flat timing across the hierarchy, SS and FF, both modes | met | setup +3.0 ps, hold +4.6 ps; across the partition boundary +47.8 ps setup, +14.3 ps hold (r20: -5.6 ps) | r22 |
+| top slew at SS | at most 320 ps | no pin over, worst 299.9 ps (r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r22 |
+| top clock slew at TT, port skew | 60 ps, 50 ps | 40.6 ps, 35.4 ps | r20, r22 |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.50% (estimate, typical SRAM model) | r20, r22 |
+| top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20, r22 |
+| top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13, r22 |
+| SLVT share | at most 32% | partition 9.2%, top 4.1%, in all 8.9% (final netlists) | r20, r22 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
@@ -166,10 +183,11 @@ Known weaknesses, besides the pending items:
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
-stages of commit 8d52a0e), r13, r14, r17 and r20, which gave the same
+stages of commit 8d52a0e), r13, r14, r17, r20 and r22, which gave the same
 figures; its gate-level runs pass there. The top's are from its sign-off
-run r20 (the `make signoff` of commits 2207921 and 9682389 described under
-Status), on extracted wires, unless the row names another run.
+run r22 (the `make signoff` of commit 54c07ca on r20's earlier stages,
+described under Status), on extracted wires, unless the row names another
+run.
 
 ## Tools
 
