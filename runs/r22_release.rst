@@ -125,6 +125,13 @@ each hand-off level), the floorplan checks pass (21 of 21, widest channel
 SLVT share passes (partition 9.2%, top 4.1%, all 8.9%). ``make signoff``
 exited with status 2, from the partition's netlist four-state run alone.
 
+The top bench built with ``-DPNC_PARTITION_PINS`` on r22's final netlists
+(top and partition; the build as ``tb/README.rst`` gives it, by hand,
+outside ``make signoff``) passed all eleven runs; the workload run measured
+the combine round trip at the partition pins as 7 cycles in each of its 36
+iterations and printed ``FIGURE iterations_per_symbol 6``, ``FIGURE
+symbol_cycles 7579`` and ``FIGURE combine_round_trip_cycles 7``.
+
 Flat timing, all four sessions pass:
 
 .. code-block:: text

@@ -157,9 +157,9 @@ Known weaknesses, besides the pending items:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07 |
+| iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07; top on r22's final netlists |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
-| combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); netlists of r18 (top) and r17 (partition), commit b83d6f8 |
+| combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
 | partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14, r17, r20, r22 |
 | partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14, r17, r20, r22 |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
