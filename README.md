@@ -36,9 +36,11 @@ clone took commits 85abc55 and ca6d47f (documents and `runs/signoff.csv`),
 which change no stage's input, and the release runs ran at ca6d47f. The
 release commit differs from ca6d47f in documents and in the order of the
 simulations inside `make signoff` (9580837) only. A `make signoff` from a
-clean checkout of the release commit rebuilds the same databases from
-synthesis (r20 took about 3 hours of flow on 12 cores, then about an
-hour of sign-off); that whole rebuild was not run at the release commit.
+clean checkout of the release commit builds both levels from synthesis (r20
+took about 3 hours of flow on 12 cores, then about an hour of sign-off).
+Its stages before the top's ECO have the inputs that r20's had, so it
+should give r20's databases up to the ECO and r22's after it; that has
+not been shown, because no such run has ended at the release commit.
 
 The partition, `pnc_chain`: **SIGNOFF PASS**, 28 checks passed, and
 `signoff run signoff/pnc_chain.toml --release`: SIGNOFF PASS, 29 checks
