@@ -38,9 +38,14 @@ release commit differs from ca6d47f in documents and in the order of the
 simulations inside `make signoff` (9580837) only. A `make signoff` from a
 clean checkout of the release commit builds both levels from synthesis (r20
 took about 3 hours of flow on 12 cores, then about an hour of sign-off).
-Its stages before the top's ECO have the inputs that r20's had, so it
-should give r20's databases up to the ECO and r22's after it; that has
-not been shown, because no such run has ended at the release commit.
+Its stages before the top's ECO have the inputs that r20's had, but the
+results also depend on the thread count: a start at 10 threads mirrored
+13,198 cells in the partition's detailed placement, where r20 at 14
+mirrored 13,197. The release databases were made with the partition at
+`NUM_CORES=14`, the top through routing at 12 and the top's ECO at 9; a
+rebuild with those counts (see Use) should give r20's databases up to the
+ECO and r22's after it. That has not been shown, because no such run has
+ended at the release commit.
 
 The partition, `pnc_chain`: **SIGNOFF PASS**, 28 checks passed, and
 `signoff run signoff/pnc_chain.toml --release`: SIGNOFF PASS, 29 checks
@@ -218,6 +223,15 @@ module.
     make flat-timing        # flat timing across the hierarchy, after the sign-off runs
     make slvt-share         # SLVT share per level and in all
     make cases              # regenerate tests/cases from the model
+
+The release was built with these thread counts; a rebuild of it from a clean
+checkout, with both release runs, is:
+
+    make final-chain abstract-chain NUM_CORES=14
+    make route-top NUM_CORES=12
+    make signoff RUN=NAME NUM_CORES=9 SIGNOFF_CORES=10
+    signoff run signoff/pnc_chain.toml --release --out build/signoff/pnc_chain_release
+    signoff run signoff/pnc_top.toml --release --out build/signoff/pnc_top_release
 
 `build/` holds everything built; it is not committed. Stages rerun when the
 content of their inputs changes.
