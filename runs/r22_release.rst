@@ -174,3 +174,16 @@ machine at the time; the run above was started again alone and took
 The release is tagged ``v1.0``. Its commit differs from ca6d47f in
 documents, in this record and in the order of the simulations inside
 ``make signoff`` (commit 9580837), which change no stage's input.
+
+Run r23
+-------
+
+r23 is the rebuild that the README's Use section gives, from a clean clone
+of commit 1241311 (the release's flow inputs), with the release's thread
+counts. Its partition (``make final-chain abstract-chain NUM_CORES=14``)
+gave a synthesized netlist equal to r20's apart from the source paths in
+its attributes, 13,197 mirrored cells in detailed placement as in r20, and
+timing views, latency files and abstract byte for byte equal to r20's. A
+first start at 10 threads had mirrored 13,198 and was stopped. The top of
+r23 was still being built when this record was written; r23 has no
+sign-off figure.

@@ -44,8 +44,12 @@ results also depend on the thread count: a start at 10 threads mirrored
 mirrored 13,197. The release databases were made with the partition at
 `NUM_CORES=14`, the top through routing at 12 and the top's ECO at 9; a
 rebuild with those counts (see Use) should give r20's databases up to the
-ECO and r22's after it. That has not been shown, because no such run has
-ended at the release commit.
+ECO and r22's after it. Run r23, that rebuild from a clean clone of commit
+1241311 (whose flow inputs are the release's), gave the partition's
+synthesized netlist (apart from source paths), timing views, latencies and
+abstract byte for byte equal to r20's; its top had not been built when this
+was written, so the whole rebuild has not been shown at the release
+commit.
 
 The partition, `pnc_chain`: **SIGNOFF PASS**, 28 checks passed, and
 `signoff run signoff/pnc_chain.toml --release`: SIGNOFF PASS, 29 checks
