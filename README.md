@@ -138,7 +138,7 @@ Known weaknesses, besides the pending items:
 - In every ECO on r16 (p10, p11) and in r19's the incremental route stopped
   with DRT-1231 on a scan enable pin of an unchanged register, and went on
   once the stage dropped that pin's net and routed it again; why the pin
-  loses its access point is not known. r20's two ECOs and r21's routed
+  loses its access point is not known. r20's two ECOs, r21's and r22's routed
   without it.
 - The route stage repairs the partition's design rules and setup on port
   budgets read before any wires, as the ECO did before this change; the
