@@ -22,12 +22,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Port drivers and loads
 set data_inputs [get_ports {rst_n fft_* sym_* pilot_* phase_common_* cfg_* scan_in[*]}]
 set data_outputs [get_ports {eq_* fill_* proc_done phase_est_* status_* scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
 set_load 10 $data_outputs
 
-# Leave the clock port undriven while a timing view is written, because write_timing_model folds the driver's delay into every arc
+# Leave every input undriven while a timing view is written, because write_timing_model folds the driver's delay into the arcs and the parent drives the pins
 if {![info exists ::pnc_timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 

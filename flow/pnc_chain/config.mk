@@ -31,3 +31,6 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export CLOCK_GATE_TEST_PIN = SE
 export CLOCK_GATE_MIN_FLOPS = 8
 export CLOCK_GATE_RESET_MAP = $(PROJECT_DIR)/flow/scripts/gate_sync_reset.v
+
+# Reset gates as library cells, which keep the netlist's reset free of X pessimism
+export SYNTH_RESET_GATE_CELLS = 1

@@ -32,3 +32,6 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export CLOCK_GATE_TEST_PIN = SE
 export CLOCK_GATE_MIN_FLOPS = 8
 export CLOCK_GATE_RESET_MAP = $(PROJECT_DIR)/flow/scripts/gate_sync_reset.v
+
+# Reset gates left to ABC, since the top's netlist comes out of reset known
+export SYNTH_RESET_GATE_CELLS = 0

@@ -25,7 +25,12 @@ opt -purge
 # Gate enabled registers
 # A synchronous reset that overrides the enable would stop the inference, so
 # each such flop becomes an enabled flop whose gate also opens in reset.
-techmap -map $::env(CLOCK_GATE_RESET_MAP)
+tee -o $::env(REPORTS_DIR)/synth_sync_resets.txt select -count t:\$_SDFF*
+set reset_map_args {}
+if { $::env(SYNTH_RESET_GATE_CELLS) } {
+  lappend reset_map_args -D PNC_RESET_GATE_CELLS
+}
+techmap {*}$reset_map_args -map $::env(CLOCK_GATE_RESET_MAP)
 techmap
 opt_expr
 opt_merge
