@@ -68,6 +68,7 @@ r22    pnc_chain   sign-off    +9.9    0         +3.1      0         0         7
 r22    pnc_top     sign-off    +3.0    0         +4.6      0         0         3,776     ECO 54c07ca: SIGNOFF PASS, flat timing passes; 137 hold buffers
 r22    pnc_top     release     +3.0    0         +4.6      0         0         3,776     signoff run --release: SIGNOFF PASS, 30 passed; tagged v1.0
 r23    pnc_chain   views       n/a     n/a       n/a       n/a       n/a       n/a       clean rebuild at 14 threads: views and abstract equal r20's
+r23    pnc_top     global rt.  n/a     n/a       n/a       n/a       n/a       n/a       clean rebuild at 12 threads: every instance as r20's; stopped
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,

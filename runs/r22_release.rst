@@ -184,6 +184,13 @@ counts. Its partition (``make final-chain abstract-chain NUM_CORES=14``)
 gave a synthesized netlist equal to r20's apart from the source paths in
 its attributes, 13,197 mirrored cells in detailed placement as in r20, and
 timing views, latency files and abstract byte for byte equal to r20's. A
-first start at 10 threads had mirrored 13,198 and was stopped. The top of
-r23 was still being built when this record was written; r23 has no
-sign-off figure.
+first start at 10 threads had mirrored 13,198 and was stopped.
+
+Its top (``make route-top NUM_CORES=12``) was built up to detailed routing.
+The clock-tree database and the database after global routing and its
+repairs hold the same instances as r20's, each with the same master,
+location and orientation (38,894 and 40,722 instances, compared by a dump
+of name, master, origin and orientation from each database). The routing
+stage was stopped at 40% of the first detailed-routing pass to free the
+machine for run r24, so r23 has no sign-off figure, and the rebuild of the
+release is shown up to global routing only.
