@@ -323,6 +323,42 @@ foreach side $checks {
     -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out/boundary_$check.rpt
 }
 
+# Measure the clock skew between the registers at both ends of each boundary path
+# The specification allows 110 ps across the boundary at SS; the figure is
+# printed here and tracked in signoff/pending, not judged by this script.
+set skew_budget 110.0
+foreach side $checks {
+  set check [dict get {max setup min hold} $side]
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+  set worst 0.0
+  set worst_end ""
+  set over 0
+  set registers 0
+  foreach end $ends {
+    # Leave out paths from ports, whose launch clock is ideal
+    if { ![string match */* [get_full_name [get_property $end startpoint]]] } {
+      continue
+    }
+    incr registers
+    set skew [sta::time_sta_ui [$end clk_skew]]
+    if { abs($skew) > abs($worst) } {
+      set worst $skew
+      set worst_end $end
+    }
+    if { abs($skew) > $skew_budget } {
+      incr over
+    }
+  }
+  if { $worst_end eq "" } {
+    fail "no $check path between registers crosses a partition boundary"
+  }
+  puts [format "flat_timing: %s %s clock skew across a partition boundary: worst %.1f ps, %d of %d register paths over %.0f ps" \
+    $label $check $worst $over $registers $skew_budget]
+  puts [format "  %8s ps  %s -> %s (slack %s ps)" [format %.1f $worst] \
+    [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]] [ps [$worst_end slack]]]
+  lappend figures "boundary $check skew [format %.1f $worst] ps"
+}
+
 # Measure the rising clock arrival at every register, by level
 set arrivals {}
 set unclocked 0
