@@ -195,9 +195,9 @@ Timing views
 
 Each partition timing view is written in an OpenROAD session of its own, one
 corner per session, from the routed and extracted partition with its clock
-tree propagated. The constraints are read without a driving cell on
-``core_clk``, because the timing model would fold the driver's delay into
-every arc. The views carry the partition's clock insertion delay as
+tree propagated. The constraints are read without a driving cell on any
+input, because the timing model would fold the driver's delay into its
+arcs, and the parent's drivers are timed at the pins. The views carry the partition's clock insertion delay as
 ``max_clock_tree_path`` on ``core_clk``, and the top's clock tree balances
 its own registers against it.
 

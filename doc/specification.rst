@@ -548,6 +548,16 @@ speed mapping without full-adder cells adds inverters around every adder. The
 top's own logic is 14,109 cells from synthesis (run r11) against the plan's
 12,000, with one broadcast, phase and reset repeater per column kept apart.
 
+From run r24 the partition's synthesis puts each synchronous reset behind an
+AND2 or OR2 cell of its own, ahead of the next-state logic. ABC had merged
+the reset into that logic, where a four-state simulation that starts from X
+can keep a register unknown through reset (the partition's netlist run
+failed at cycle 3449 in runs r13 to r22). The gates cost 4,058 cells and
+306 um2 in Yosys's count: 51,967 cells and 12,273 um2, against 47,909
+cells and 11,967 um2 without them (run r23). The top keeps the merged
+reset, since its netlist comes out of reset known and its synthesized
+netlist then stays as it was.
+
 Floorplan
 ---------
 
@@ -653,6 +663,10 @@ commit   change                                              reason
                                                              west edge to a clock-gate
                                                              enable beside the sequencer
                                                              (design review PT-3)
+7c280cb  partition synthesis only, RTL unchanged: each       four-state run of the
+         synchronous reset gated by an AND2 or OR2 cell      partition's netlist, runs
+         ahead of the next-state logic                       r13 to r22: ``scan_out[0]``
+                                                             unknown at cycle 3449
 =======  ==================================================  ==========================
 
 Clock distribution
@@ -917,8 +931,10 @@ clock, 84.3 ps of derated input path, 6.0 ps of hold) against the view's
 191.5 ps, and the slack differs by 19.8 ps, 10.3% of the view's check. Of
 the 24.8 ps between the checks, 18.4 ps is the missing derate; the rest
 comes from the clock pin's slew, which the view takes as zero, and from
-the driving cell on the data inputs, whose delay the view folds into the
-input path (2.6 ps at ``fft_first``, probe p19). The ECO's hold repair
+the driving cell on the data inputs, whose delay the view folded into the
+input path (2.6 ps at ``fft_first``, probe p19). From run r24 the views are
+written with every input undriven, so that the parent's own drivers time
+the pins. The ECO's hold repair
 therefore derates the views' hold checks by 1.15 (``set_timing_derate
 -early -cell_check`` on the view cells), which covers the 10.3% with about
 9 ps to spare; on r20's final database that puts 24 partition-pin
