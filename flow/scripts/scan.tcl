@@ -165,7 +165,6 @@ proc port_input_net {block name} {
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block $name]
     $term connect $net
-    return $net
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -173,7 +172,23 @@ proc port_input_net {block name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+
+  # Buffer the port at its pin, since port buffering at placement passes over
+  # a port that has no load yet
+  set base [regsub -all {\[(\d+)\]} $name {_\1}]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master ${base}_port_buffer]
+  set pin [$term getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block ${base}_buffered]
+  [$buffer findITerm Y] connect $buffered
+  utl::info FLW 754 "Buffered port $name for its scan chain."
+  return $buffered
 }
 
 # The input pin that drives a port, in front of its port buffer
