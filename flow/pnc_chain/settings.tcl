@@ -31,10 +31,18 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
-set hold_margin 15
+set clock_sink_distance 40
+set clock_sink_buffer BUFx4_ASAP7_75t_R
+
+# Hold margin over the flow's global-route estimates, which read up to
+# 16 ps more hold than the extracted wires on r25's scan paths
+set hold_margin 25
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Routing
+# Repair slews with a margin, since the extracted wires gave 320.1 ps at FF
+# on a logic net of 92 loads that the estimates had under 320 ps (r25)
+set route_repair_options {-slew_margin 10}
 set congestion_iterations 50
 set global_route_options {}
 set routing_adjustment 0.25

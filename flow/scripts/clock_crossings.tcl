@@ -313,3 +313,60 @@ proc move_leaf_buffers_off_partition_crossings {} {
   utl::info FLW 795 "Moved $moved clock sinks; [llength $left] tree buffers and registers left across a partition from their driver."
   return $moved
 }
+
+# Give each register far from the driver of its clock net a clock buffer of
+# its own beside it, fed from the net that feeds that driver
+proc clock_sink_buffers {distance master prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $dbu}]
+  set moves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    # The level's own scripted trees (port trees, port balance) keep their
+    # leaves as balanced
+    set driver [clock_net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+         || [scripted_clock_buffer $driver] } {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if { $parent == "NULL" || [$parent getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || ![register_clock_pin $iterm] } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set length [expr {abs($x - $dx) + abs($y - $dy)}]
+      if { $length > $limit } {
+        lappend moves [list $iterm $net $parent [expr {$length / double($dbu)}]]
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $master]
+  set index 0
+  foreach move $moves {
+    lassign $move iterm net parent length
+    incr index
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$index"]
+    set local [odb::dbNet_create $block "${prefix}_net_$index"]
+    $local setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $local
+    $iterm disconnect
+    $iterm connect $local
+    utl::info FLW 764 [format "Clock buffer %s_%d for %s, %.1f um from the driver of %s, fed from %s." \
+      $prefix $index [$inst getName] $length [$net getName] [$parent getName]]
+  }
+  utl::info FLW 765 "Gave $index far registers a clock buffer of their own."
+  return $index
+}

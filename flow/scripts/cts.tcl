@@ -136,6 +136,14 @@ foreach pair $macro_clocks {
 }
 utl::info FLW 752 "Connected [llength $macro_clocks] macro clock pins to register leaves through buffers."
 
+# Buffer registers that the tree builder hung on an upper net far from its
+# driver, where the level asks for it (r25: 68.4 ps of clock slew at TT on
+# a register 70 um from the driver of a third-level net, against 60 ps)
+if { [info exists clock_sink_distance] } {
+  source flow/scripts/clock_crossings.tcl
+  clock_sink_buffers $clock_sink_distance $clock_sink_buffer clock_sink
+}
+
 # Stitch the scan chains along the leaf clock nets, at the top in a path
 # that stays in the channels instead of crossing a row of partitions
 set scan_boxes {}

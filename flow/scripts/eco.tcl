@@ -288,60 +288,6 @@ if { [info exists eco_slew_sizing] && $eco_slew_sizing } {
 # that they keep the number of stages and the long wire carries one buffer
 # input on the clock layers.
 source flow/scripts/clock_crossings.tcl
-proc clock_sink_buffers {distance master} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$distance * $dbu}]
-  set moves {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    # The level's own scripted trees (port trees, port balance) keep their
-    # leaves as balanced
-    set driver [clock_net_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-         || [scripted_clock_buffer $driver] } {
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    if { $parent == "NULL" || [$parent getSigType] ne "CLOCK" } {
-      continue
-    }
-    lassign [$driver getLocation] dx dy
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] || ![register_clock_pin $iterm] } {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      set length [expr {abs($x - $dx) + abs($y - $dy)}]
-      if { $length > $limit } {
-        lappend moves [list $iterm $net $parent [expr {$length / double($dbu)}]]
-      }
-    }
-  }
-  set buffer_master [[ord::get_db] findMaster $master]
-  set index 0
-  foreach move $moves {
-    lassign $move iterm net parent length
-    incr index
-    set inst [$iterm getInst]
-    set buffer [odb::dbInst_create $block $buffer_master "eco_clock_$index"]
-    set local [odb::dbNet_create $block "eco_clock_net_$index"]
-    $local setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $local
-    $iterm disconnect
-    $iterm connect $local
-    utl::info FLW 764 [format "Clock buffer eco_clock_%d for %s, %.1f um from the driver of %s, fed from %s." \
-      $index [$inst getName] $length [$net getName] [$parent getName]]
-  }
-  utl::info FLW 765 "Gave $index far registers a clock buffer of their own."
-  return $index
-}
 # A leaf cluster spans at most 20 um (clock_cluster_diameter), so 40 um
 # finds only registers hung on a leaf from elsewhere
 if { ![info exists eco_clock_sink_distance] } {
@@ -350,7 +296,7 @@ if { ![info exists eco_clock_sink_distance] } {
 if { ![info exists eco_clock_sink_buffer] } {
   set eco_clock_sink_buffer BUFx4_ASAP7_75t_R
 }
-clock_sink_buffers $eco_clock_sink_distance $eco_clock_sink_buffer
+clock_sink_buffers $eco_clock_sink_distance $eco_clock_sink_buffer eco_clock
 
 # Repair setup with a margin too, since the ECO's extraction and sign-off's
 # differ by a picosecond or two (r20's second ECO left one endpoint at
