@@ -34,8 +34,22 @@ proc repair_routed_design {} {
     repair_design -verbose {*}$::route_repair_options
   }
 }
+
+# Repair setup on the routed estimates
+# The global router's incremental updates inside repair_timing can wrap an
+# edge's usage below zero (GRT-0228 with usage 65535; OpenROAD issue "grt:
+# routing congestion with 3D edge usage underflow"), so route the whole
+# design again and repair once more.
+proc repair_routed_setup {} {
+  if { [catch { repair_timing -setup -verbose } message] } {
+    utl::warn FLW 799 "Setup repair stopped: $message. Routing the design globally again."
+    global_route -congestion_iterations $::congestion_iterations {*}$::global_route_options
+    estimate_parasitics -global_routing
+    repair_timing -setup -verbose
+  }
+}
 repair_routed_design
-repair_timing -setup -verbose
+repair_routed_setup
 foreach mode [hold_repair_modes] {
   read_constraints $mode
   estimate_parasitics -global_routing
@@ -63,7 +77,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if { $added == 0 } {
     break
   }
-  repair_timing -setup -verbose
+  repair_routed_setup
   foreach mode [hold_repair_modes] {
     read_constraints $mode
     estimate_parasitics -global_routing
