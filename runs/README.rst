@@ -69,6 +69,14 @@ r22    pnc_top     sign-off    +3.0    0         +4.6      0         0         3
 r22    pnc_top     release     +3.0    0         +4.6      0         0         3,776     signoff run --release: SIGNOFF PASS, 30 passed; tagged v1.0
 r23    pnc_chain   views       n/a     n/a       n/a       n/a       n/a       n/a       clean rebuild at 14 threads: views and abstract equal r20's
 r23    pnc_top     global rt.  n/a     n/a       n/a       n/a       n/a       n/a       clean rebuild at 12 threads: every instance as r20's; stopped
+r24    pnc_chain   synthesis   n/a     n/a       n/a       n/a       n/a       n/a       reset gate cells: 51,967 cells; netlist four-state passes
+r24    pnc_chain   placement   +120.7  0         n/a       n/a       n/a       7,335     55% utilization (r23: +163.6 ps, 6,960 um2)
+r24    pnc_chain   sign-off    +31.7   0         -28.1     0         0         n/a       scan_in[3] unbuffered: port_buffers and hold fail; stopped
+r24    pnc_top     global rt.  -53.7   n/a       -80.9     n/a       n/a       n/a       GRT-0228 in the second repair round; 598 hold buffers
+r25    pnc_chain   sign-off    +32.4   0         -0.6      0         0         7,635     SIGNOFF FAIL: clock slew 68.4 ps, slew 320.07 ps, hold
+p20    pnc_top     global rt.  -63.6   n/a       +15.0     0         n/a       n/a       r24's views; recovery from GRT-0228; routed with 0 violations
+P20ECO
+r26    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     SIGNOFF PASS; far-register clock buffers, 25 ps hold margin
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -81,7 +89,8 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r16_top_sequencer_clock_layers.rst`` (with probes p08 and p09),
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
-``r22_release.rst`` (with probe p19);
+``r22_release.rst`` (with probe p19 and run r23),
+``r24_partition_reset_gates.rst`` (runs r24 to r26, with probe p20);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and

@@ -16,9 +16,32 @@ SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
 `runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r22, final) show the
-cell density, the macros and the clock nets of each level (`make pictures`).
+cell density, the macros and the clock nets of each level (`make pictures`);
+`runs/pnc_chain_r26_cells.png` shows r26's partition.
 
 ## Status
+
+**Since the release, the partition has changed and is SIGNOFF PASS again
+(run r26); the top has not been rebuilt on it.** The partition's synthesis
+now puts each synchronous reset behind an AND2 or OR2 cell of its own
+(commit 7c280cb), so that its netlist comes out of reset known: the
+partition's final netlist passes the four-state run in r24, r25 and r26,
+where the release's fails at cycle 3449. Its views are written with every
+input undriven. Three further changes came from r24's and r25's sign-off
+runs (`runs/r24_partition_reset_gates.rst`): the scan stitch buffers the
+`scan_in` ports (becf8af), the tree stage gives registers far from their
+clock driver a buffer of their own, the hold margin is 25 ps and the route
+stage repairs slews with a 10% margin (c3b635d). r26, the partition built
+from synthesis at c3b635d with `NUM_CORES=8`: `signoff run
+signoff/pnc_chain.toml` SIGNOFF PASS, 28 checks passed, setup +24.0 ps,
+hold +13.8 ps, 51,959 cells from synthesis, 7,769.3 um2 of cells;
+`runs/signoff.csv` holds r26's partition figures and r22's top figures.
+The top's route stage met an OpenROAD global-router error in r24
+(GRT-0228); with the recovery of commit 92375f3, probe p20 routed the top
+on r24's partition views to 0 router violations. No `make signoff` has run
+both levels at these commits, so the signed-off design is still the
+release below, and flat timing and the top's netlist runs with the new
+partition are open.
 
 **Release 1.0: both levels are SIGNOFF PASS** in run r22
 (`runs/r22_release.rst`), and both pass the release bars (`signoff run
@@ -84,11 +107,15 @@ build and on every hand-off view; the memory map agrees with the RTL; the
 hand-off wrote 35 files (`runs/r22_manifest.tsv`); the SLVT share is 9.2% in
 the partition, 4.1% in the top and 8.9% in all.
 
-Not met, each in `signoff/pending` with its figure: the partition's
-netlist four-state run fails at cycle 3449 from X-pessimism
-(`four_state_simulation`); flat clock skew across the hierarchy is up to
-472.1 ps (`clock_skew`); the partition has 47,901 cells against the plan's
-24,000 (`partition_cells`). `make signoff` therefore exits with status 2.
+Not met, each in `signoff/pending` with its figure: at the release the
+partition's netlist four-state run fails at cycle 3449 from X-pessimism,
+and the fix (r26) has not been through a `make signoff` of both levels
+(`four_state_simulation`); clock skew across the partition boundary is up
+to 304.6 ps for setup and 320.3 ps for hold at SS in r22's flat timing,
+against the 110 ps that the specification allows (`clock_skew`); the
+partition has 51,959 cells from synthesis in r26 (47,901 at the release)
+against the plan's 24,000 (`partition_cells`). `make signoff` on the
+release exits with status 2.
 
 The flow steps that this closure added:
 
@@ -143,22 +170,42 @@ Known weaknesses, besides the pending items:
 - The route stage repairs the partition's design rules and setup on port
   budgets read before any wires, as the ECO did before this change; the
   partition still signs off.
-- The partition's four-state netlist run fails from X-pessimism (pending row
-  `four_state_simulation`).
+- The release partition's four-state netlist run fails from X-pessimism
+  (pending row `four_state_simulation`); the partition of r26 passes it, and
+  its top has not been built.
+- The partition's hold repair works on global-route estimates, which read
+  up to 16 ps more hold than the extracted wires on r25's scan paths and
+  put 104 ps on a port wire that extraction gave 57 ps. The partition has
+  no ECO stage after detailed routing; a 25 ps hold margin stands in for
+  one (r26: 3,945 hold buffers at the tree stage, against 2,754 at 15 ps
+  in r20).
+- OpenROAD's incremental global routing inside `repair_timing` can wrap an
+  edge's usage below zero (GRT-0228). The route stage then routes the whole
+  design globally and repairs again; p20 showed that path once, on the top.
 - The partition's timing views carry no on-chip variation
-  (`write_timing_model` leaves the derates out), and their hold checks
-  include the delay of the data inputs' driving cell (2.5 to 2.9 ps at FF,
-  probe p19). The top's sign-off times the partitions through these views
+  (`write_timing_model` leaves the derates out), and the release's hold
+  checks include the delay of the data inputs' driving cell (2.5 to 2.9 ps
+  at FF, probe p19). The top's sign-off times the partitions through these views
   as written. The ECO makes up for it by derating the views' hold checks
   by 1.15 during hold repair, a factor from one measured path (10.3% on
   r20's worst), not from each pin; flat timing is the check, and passes
   in r22 with +14.3 ps at the boundary. Setup through the views is kinder
-  in the same way; flat setup across the boundary has 47.8 ps in r22. Views
-  written with the variation, or without the driving cell, are not built:
-  either rewrites the views and reruns the top from synthesis.
+  in the same way; flat setup across the boundary has 47.8 ps in r22. From
+  r24 the views are written with every input undriven; views with the
+  variation are not built.
 - The release databases come from r22, whose stages before the top's ECO
   are r20's; a `make signoff` from a clean checkout of the release commit
-  has not been run end to end.
+  has not been run end to end. Its rebuild r23 gave r20's partition and
+  r20's top through global routing, instance for instance, and was stopped
+  in detailed routing.
+- The top's registers at the partition ports are clocked up to about
+  300 ps before or after the partition registers across the boundary
+  (r22, SS). The partition's port registers sit behind chains of delay
+  buffers that the tree builder adds to balance its branches (13 ahead of
+  the register tree on the path read), so they see the clock later than
+  the top's registers on the same paths. Hold repair absorbs the difference
+  on the top's side. `make flat-timing`
+  now prints the boundary skew.
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
@@ -171,13 +218,13 @@ Known weaknesses, besides the pending items:
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07; top on r22's final netlists |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
-| partition setup slack at SS, routed, extracted | met | +9.9 ps | r07, r13, r14, r17, r20, r22 |
-| partition hold slack at FF, routed, extracted | met | +3.1 ps | r07, r13, r14, r17, r20, r22 |
-| partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07 |
-| partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.20% (estimate, typical SRAM model) | r07 |
-| partition clock slew at TT, port skew | 60 ps, 50 ps | 46.6 ps, 49.7 ps | r07 |
-| partition cells | 24,000 planned | 47,901 from synthesis, 50,065 placed, `LEAK_TAPS` = 1 | r07 |
-| partition utilization | 54% | 55.0% | r07 |
+| partition setup slack at SS, routed, extracted | met | +24.0 ps (release: +9.9 ps) | r26 (release: r07, r13, r14, r17, r20, r22) |
+| partition hold slack at FF, routed, extracted | met | +13.8 ps (release: +3.1 ps) | r26 (release: r07 to r22) |
+| partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07, r26 |
+| partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.26% (release: 0.20%; estimates, typical SRAM model) | r26 (release: r07) |
+| partition clock slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, 45.0 ps (release: 46.6 ps, 49.7 ps) | r26 (release: r07) |
+| partition cells | 24,000 planned | 51,959 from synthesis, 48,696 logic cells, 56,196 placed (release: 47,901, 43,649, 50,065), `LEAK_TAPS` = 1 | r26 (release: r07) |
+| partition utilization | 54% | 57.0% (release: 55.0%) | r26 (release: r07) |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
 | top setup and hold, routed, extracted | met | setup +3.0 ps at SS in `func`, +395.2 ps in shift; hold +4.6 ps at FF, +10.0 ps at TT (r20: setup -0.1 ps) | r22 |
 | flat timing across the hierarchy, SS and FF, both modes | met | setup +3.0 ps, hold +4.6 ps; across the partition boundary +47.8 ps setup, +14.3 ps hold (r20: -5.6 ps) | r22 |
@@ -190,12 +237,15 @@ Known weaknesses, besides the pending items:
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
+| partition netlist four-state run | no control output unknown after reset | passes (release: fails at cycle 3449) | r26 (release: r13 to r22) |
 
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
 partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
 stages of commit 8d52a0e), r13, r14, r17, r20 and r22, which gave the same
-figures; its gate-level runs pass there. The top's are from its sign-off
+figures; its gate-level runs pass there. Rows that name r26 come from the
+partition built at commit c3b635d and signed off with `--record` (commit
+edc5943 holds its figures). The top's are from its sign-off
 run r22 (the `make signoff` of commit 54c07ca on r20's earlier stages,
 described under Status), on extracted wires, unless the row names another
 run.
@@ -228,8 +278,9 @@ module.
     make slvt-share         # SLVT share per level and in all
     make cases              # regenerate tests/cases from the model
 
-The release was built with these thread counts; a rebuild of it from a clean
-checkout, with both release runs, is:
+The partition of r26 was built with `make final-chain abstract-chain
+NUM_CORES=8`. The release was built with these thread counts; a rebuild of
+it from a clean checkout of the tag `v1.0`, with both release runs, is:
 
     make final-chain abstract-chain NUM_CORES=14
     make route-top NUM_CORES=12
