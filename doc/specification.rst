@@ -853,9 +853,16 @@ the register leaf nearest the pin, so that the leaf's flops keep the clock
 slew limit of 60 ps.
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Hold is repaired at the SS and
-FF corners together with a margin of 15 ps, which leaves room for the few
-picoseconds by which hold inside a partition reads worse in flat timing. The
-partition repairs hold with the test controls free. The top repairs it once
+FF corners together with a margin, which leaves room for the few
+picoseconds by which hold inside a partition reads worse in flat timing.
+The top's margin is 15 ps. The partition's is 25 ps from run r26, because
+the partition has no ECO stage after routing and its global-route
+estimates read up to 16 ps more hold than the extracted wires (r25: -0.6 ps
+at FF on a scan hop that the route stage had at 15 ps or more). In the
+partition the tree stage also gives each register more than 40 um from
+its clock driver a BUFx4 of its own, fed from the net above, since the tree
+builder can hang a register on an upper net (r25: 71 um, 68.4 ps of clock
+slew at TT). The partition repairs hold with the test controls free. The top repairs it once
 in functional mode and once in shift mode at 10 ns, because with the test
 controls merely free the shift paths are timed at the 1 ns functional clock
 and their setup stops the repair from adding delay to them.
