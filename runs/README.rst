@@ -72,10 +72,10 @@ r23    pnc_top     global rt.  n/a     n/a       n/a       n/a       n/a       n
 r24    pnc_chain   synthesis   n/a     n/a       n/a       n/a       n/a       n/a       reset gate cells: 51,967 cells; netlist four-state passes
 r24    pnc_chain   placement   +120.7  0         n/a       n/a       n/a       7,335     55% utilization (r23: +163.6 ps, 6,960 um2)
 r24    pnc_chain   sign-off    +31.7   0         -28.1     0         0         n/a       scan_in[3] unbuffered: port_buffers and hold fail; stopped
-r24    pnc_top     global rt.  -53.7   n/a       -80.9     n/a       n/a       n/a       GRT-0228 in the second repair round; 598 hold buffers
+r24    pnc_top     global rt.  -212.6  n/a       -80.9     n/a       n/a       n/a       before repair; GRT-0228 in the second repair round; stopped
 r25    pnc_chain   sign-off    +32.4   0         -0.6      0         0         7,635     SIGNOFF FAIL: clock slew 68.4 ps, slew 320.07 ps, hold
 p20    pnc_top     global rt.  -63.6   n/a       +15.0     0         n/a       n/a       r24's views; recovery from GRT-0228; routed with 0 violations
-P20ECO
+p20    pnc_top     ECO         +8.3    0         +5.2      0         0         n/a       own extraction (before: -24.5, -12.6 ps); 38 hold buffers
 r26    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     SIGNOFF PASS; far-register clock buffers, 25 ps hold margin
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 

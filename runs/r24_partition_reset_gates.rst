@@ -107,7 +107,16 @@ error came at the same edge, and the stage went on:
    [INFO RSZ-0032] Inserted 52 hold buffers.
    Repair round 2 on the incremental routes: 65 cells added
 
-P20_PLACEHOLDER
+The stage ended in 4,173 s at 7 threads with 0 router violations and no
+antenna violation; at the end of global routing it read -63.6 ps of setup
+and +15.0 ps of hold (r20: -18.1 ps and +15.0 ps). The top's extraction
+and ECO stages then ran on that database as they stand at commit becf8af.
+On the ECO's own extraction the top read -24.5 ps of setup and -12.6 ps of
+hold; the ECO sized 26 slew drivers, added one slew buffer, four clock
+buffers for far registers and 38 hold buffers, resized 12 cells for setup,
+and ended at +8.3 ps of setup and +5.2 ps of hold on that extraction,
+routed with 0 violations (2,223 s). p20 was not signed off: its partition
+views are r24's, which r26 has since replaced.
 
 Run r25
 -------

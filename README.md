@@ -38,7 +38,9 @@ hold +13.8 ps, 51,959 cells from synthesis, 7,769.3 um2 of cells;
 `runs/signoff.csv` holds r26's partition figures and r22's top figures.
 The top's route stage met an OpenROAD global-router error in r24
 (GRT-0228); with the recovery of commit 92375f3, probe p20 routed the top
-on r24's partition views to 0 router violations. No `make signoff` has run
+on r24's partition views to 0 router violations, and its ECO ended at
++8.3 ps of setup and +5.2 ps of hold on its own extraction (not signed
+off, since those views are not r26's). No `make signoff` has run
 both levels at these commits, so the signed-off design is still the
 release below, and flat timing and the top's netlist runs with the new
 partition are open.
