@@ -1,5 +1,5 @@
-r24, r25: reset gates in the partition, and its scan_in ports buffered
-======================================================================
+r24 to r26: reset gates in the partition, and what its sign-off asked for
+=========================================================================
 
 The partition's netlist four-state run had failed at cycle 3449 since run
 r13, with ``scan_out[0]`` unknown. ABC merges each synchronous reset into
@@ -10,9 +10,9 @@ starts from X. No RTL form holds that structure, so the fix is in the
 synthesis map (commit 7c280cb). With ``SYNTH_RESET_GATE_CELLS = 1`` the
 partition's map puts each synchronous reset behind an AND2 (reset to 0) or
 OR2 (reset to 1) library cell ahead of the next-state logic, which ABC
-cannot see through. The top keeps the merged reset; its synthesized
-netlist with the new map file is the same as r23's apart from the source
-paths in its attributes.
+cannot see through. The top keeps the merged reset; synthesized with the
+new map file and r23's partition views, its netlist is the same as r23's
+apart from the source paths in its attributes.
 
 The same commit writes the partition's timing views with every input
 undriven, so that no BUFx2 delay is folded into the views' arcs (probe p19
@@ -34,17 +34,19 @@ r24, reset gate cells        51,967         PASS, control outputs known for 7,66
 
 Of the partition's 6,742 flops, 6,706 have a synchronous reset, so the map
 adds nearly one gate a flop: 4,058 cells and 306 um2 net of what ABC
-saved (12,273 against 11,967 um2). At placement the partition's cells fill
-55% of the core (r20: 53%), and the worst setup path with ideal clocks has
-120.7 ps at SS against 163.6 ps for r23's placed database; each reset
+saved (12,273 against 11,967 um2). Placed at 3 threads before run r24, the
+partition's cells fill 55% of the core (r20: 53%), and the worst setup path
+with ideal clocks has 120.7 ps at SS against 163.6 ps for r23's placed
+database; each reset
 gate sits in the register's input path (34 ps for an AND2x2 at SS).
 
 Run r24
 -------
 
-``make final-chain abstract-chain NUM_CORES=14``, ``make route-top
-NUM_CORES=14``, then ``make signoff``, in a work tree of commit 7c280cb
-with an empty build area (the platform folder copied from r23's).
+``make final-chain abstract-chain NUM_CORES=14`` and ``make route-top
+NUM_CORES=14``, to be followed by ``make signoff``, in a work tree of
+commit 7c280cb with an empty build area (the platform folder copied from
+r23's). The top's routing failed, so ``make signoff`` did not run.
 
 The partition: clock tree +0.37 ps setup and +15.04 ps hold in the flow,
 detailed routing with 0 violations, +1.82 ps setup and +15.03 ps hold at
@@ -52,8 +54,9 @@ global routing. Clock insertion behind the pin (mean register arrival)
 440.0 ps at SS and 245.3 ps at FF, against r20's 466.5 and 257.8 ps. Its
 final netlist passes the four-state run (177 s).
 
-A sign-off run of the partition without ``--record`` (one job, stopped
-after its power check) failed two checks, all others up to power passing:
+A sign-off run of the partition without ``--record``, one job, started
+beside the top's build and stopped after its power check when r25 began,
+had failed two checks; the others that had run passed:
 
 .. code-block:: text
 

@@ -27,14 +27,16 @@ now puts each synchronous reset behind an AND2 or OR2 cell of its own
 (commit 7c280cb), so that its netlist comes out of reset known: the
 partition's final netlist passes the four-state run in r24, r25 and r26,
 where the release's fails at cycle 3449. Its views are written with every
-input undriven. Three further changes came from r24's and r25's sign-off
+input undriven. Further changes came from r24's and r25's sign-off
 runs (`runs/r24_partition_reset_gates.rst`): the scan stitch buffers the
 `scan_in` ports (becf8af), the tree stage gives registers far from their
 clock driver a buffer of their own, the hold margin is 25 ps and the route
 stage repairs slews with a 10% margin (c3b635d). r26, the partition built
 from synthesis at c3b635d with `NUM_CORES=8`: `signoff run
-signoff/pnc_chain.toml` SIGNOFF PASS, 28 checks passed, setup +24.0 ps,
-hold +13.8 ps, 51,959 cells from synthesis, 7,769.3 um2 of cells;
+signoff/pnc_chain.toml` SIGNOFF PASS, 28 checks passed, and with
+`--release` 29 passed; setup +24.0 ps, hold +13.8 ps, 51,959 cells from
+synthesis, 7,769.3 um2 of cells. r24 to r26 ran in a work tree of the
+repository with a build area of their own, not in a clean clone;
 `runs/signoff.csv` holds r26's partition figures and r22's top figures.
 The top's route stage met an OpenROAD global-router error in r24
 (GRT-0228); with the recovery of commit 92375f3, probe p20 routed the top
