@@ -77,6 +77,7 @@ r25    pnc_chain   sign-off    +32.4   0         -0.6      0         0         7
 p20    pnc_top     global rt.  -63.6   n/a       +15.0     0         n/a       n/a       r24's views; recovery from GRT-0228; routed with 0 violations
 p20    pnc_top     ECO         +8.3    0         +5.2      0         0         n/a       own extraction (before: -24.5, -12.6 ps); 38 hold buffers
 r26    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     SIGNOFF PASS; far-register clock buffers, 25 ps hold margin
+p21    pnc_top     global rt.  +1.3    0         +15.2     0         n/a       n/a       on r26's views: 21 hold buffers (r20: 314); GRT-0228 recovered twice
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -90,7 +91,7 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
 ``r22_release.rst`` (with probe p19 and run r23),
-``r24_partition_reset_gates.rst`` (runs r24 to r26, with probe p20);
+``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and

@@ -198,6 +198,32 @@ The logic cells now pass the 48,000 that the limits give as planned
 ``signoff run signoff/pnc_chain.toml --release`` with ``runs/signoff.csv``
 holding r26's figures (commit edc5943): SIGNOFF PASS, 29 checks passed.
 
+Probe p21: the top on r26's partition, to global routing
+---------------------------------------------------------
+
+With r26's views in the same build area, ``make route-top NUM_CORES=7`` at
+commit 7fdf5c3 built the top from synthesis and was stopped in the first
+pass of detailed routing, after its global-route database was saved. The
+recovery from GRT-0228 was taken twice, once in each repair round. At the
+end of global routing and its repairs:
+
+==========================================  ==============  ==============
+figure                                      r20             p21
+==========================================  ==============  ==============
+setup at global routing, before repair      -223.0 ps       -236.5 ps
+hold at global routing, before repair       -10.7 ps        -10.8 ps
+hold buffers, first repair                  314             21
+setup after the repair rounds               -18.1 ps        +1.3 ps
+hold after the repair rounds                +15.0 ps        +15.2 ps
+==========================================  ==============  ==============
+
+So on r26's views the top starts from r20's hold, where r24's views gave
+-80.9 ps and 598 hold buffers. r24's and r26's partitions differ in the
+clock tree (13 far-register buffers), the hold margin and the scan_in
+buffers; which of them made the difference was not traced. Why p21's first
+hold repair needed only 21 buffers against r20's 314 was not traced
+either. p21 has no figure after detailed routing.
+
 Not done
 --------
 
@@ -206,4 +232,6 @@ sign-off, about three hours of flow and one of sign-off) did not fit in
 this session after r26, so no ``make signoff`` of both levels has run at
 these commits, and the release databases of r22 remain the signed-off
 design. Flat timing and the top's netlist four-state run with r26's
-partition netlist were not run.
+partition netlist were not run. The next step is ``make signoff`` of both
+levels from a clean checkout, which builds r26's partition again and the
+top on it (p21 shows the top reaching global routing with +1.3 ps).

@@ -42,7 +42,9 @@ The top's route stage met an OpenROAD global-router error in r24
 (GRT-0228); with the recovery of commit 92375f3, probe p20 routed the top
 on r24's partition views to 0 router violations, and its ECO ended at
 +8.3 ps of setup and +5.2 ps of hold on its own extraction (not signed
-off, since those views are not r26's). No `make signoff` has run
+off, since those views are not r26's). On r26's views, probe p21 built the
+top to global routing: setup +1.3 ps and hold +15.2 ps after the repair
+rounds (r20: -18.1 ps and +15.0 ps), and was stopped in detailed routing. No `make signoff` has run
 both levels at these commits, so the signed-off design is still the
 release below, and flat timing and the top's netlist runs with the new
 partition are open.
