@@ -93,7 +93,7 @@ slew 299.9 ps against 320 ps; clock slew 40.6 ps at TT; port skew 35.4 ps;
 static drop 1.50% (an estimate on the typical SRAM model); DRC on the
 deck's 568 sampled windows, LVS, routing with 0 router violations, power
 487.8 mW, crossings, equivalence, the benches and gate-level runs, and the
-levels check. `runs/signoff.csv` holds both levels' r22 figures.
+levels check. At the tag `v1.0`, `runs/signoff.csv` holds both levels' r22 figures.
 
 The change that closed the top is in the ECO's hold repair. The
 partition's timing views carry no on-chip variation (`write_timing_model`
