@@ -41,7 +41,10 @@ proc repair_routed_design {} {
 # routing congestion with 3D edge usage underflow"), so route the whole
 # design again and repair once more.
 proc repair_routed_setup {} {
-  if { [catch { repair_timing -setup -verbose } message] } {
+  if { [catch { repair_timing -setup -verbose } message options] } {
+    if { ![string match *GRT-0228* $message] } {
+      return -options $options $message
+    }
     utl::warn FLW 799 "Setup repair stopped: $message. Routing the design globally again."
     global_route -congestion_iterations $::congestion_iterations {*}$::global_route_options
     estimate_parasitics -global_routing
