@@ -92,7 +92,7 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
 ``r22_release.rst`` (with probe p19 and run r23),
 ``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21);
-pictures ``pnc_chain_route.png`` (r07), ``pnc_top_cts.png`` (r08, after the clock tree),
+pictures ``pnc_chain_route.png`` (r07), ``pnc_chain_r26_route.png`` and ``pnc_chain_r26_cells.png`` (r26), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its

@@ -17,7 +17,8 @@ them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_top_route.png`. With the supply grid hidden,
 `runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r22, final) show the
 cell density, the macros and the clock nets of each level (`make pictures`);
-`runs/pnc_chain_r26_cells.png` shows r26's partition.
+`runs/pnc_chain_r26_cells.png` and `runs/pnc_chain_r26_route.png` (routed, with
+the supply grid) show r26's partition.
 
 ## Status
 
