@@ -8,6 +8,10 @@ SHELL := /usr/bin/env bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Threads of each level's stages; results depend on the count, so pin them
+CHAIN_CORES ?= $(NUM_CORES)
+TOP_CORES ?= $(NUM_CORES)
+level_cores = $(if $(filter pnc_chain,$(1)),$(CHAIN_CORES),$(TOP_CORES))
 BUILD := build
 PLATFORM_DIR := $(CURDIR)/$(BUILD)/platform/asap7
 
@@ -56,11 +60,11 @@ designs:
 define orfs_synth
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(NUM_CORES) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(call level_cores,$(1)) \
 	  YOSYS_EXE=$(YOSYS) OPENROAD_EXE=$(OPENROAD) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) do-yosys-canonicalize
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(NUM_CORES) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(call level_cores,$(1)) \
 	  YOSYS_EXE=$(YOSYS) OPENROAD_EXE=$(OPENROAD) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) do-yosys
 	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
 	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt
@@ -71,7 +75,7 @@ endef
 define openroad_stage
 	mkdir -p $(BUILD)/$(1)/logs
 	$(4) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  $(TIMED) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+	  $(TIMED) $(OPENROAD) -exit -no_init -threads $(call level_cores,$(1)) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
 
 # Partition

@@ -285,8 +285,11 @@ module.
     make slvt-share         # SLVT share per level and in all
     make cases              # regenerate tests/cases from the model
 
-The partition of r26 was built with `make final-chain abstract-chain
-NUM_CORES=8`. The release was built with these thread counts; a rebuild of
+Results depend on the thread count, so runs pin it: `NUM_CORES` sets it
+for both levels' flow stages, and `CHAIN_CORES` and `TOP_CORES` set it for
+one level (both default to `NUM_CORES`; `SIGNOFF_CORES` is the top's
+sign-off run's). The partition of r26 was built with `make final-chain
+abstract-chain NUM_CORES=8`. The release was built with these thread counts; a rebuild of
 it from a clean checkout of the tag `v1.0`, with both release runs, is:
 
     make final-chain abstract-chain NUM_CORES=14
