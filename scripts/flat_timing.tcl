@@ -418,6 +418,82 @@ foreach side $checks {
   report_clock_skew -$check -digits 1
 }
 
+# Measure the boundary skew again without on-chip variation. The
+# specification's 110 ps is the clock skew alone, with the 5% derates counted
+# on top of it, while clk_skew above holds the late launch and early capture
+# derates, less the common path, and the uncertainty. With every derate at 1,
+# each register path's skew is the launch register's rising clock arrival
+# less the capture register's (positive: the launch clock is later). The
+# derates are changed only here, after every figure above.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+# The path search updates the timing with the new derates, so it runs first
+set pairs {}
+foreach side $checks {
+  foreach end [find_timing_paths -through $boundary -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+    # Register to register only: a port's clock is ideal
+    set start [get_full_name [get_property $end startpoint]]
+    set stop [get_full_name [get_property $end endpoint]]
+    if { [string match */* $start] && [string match */* $stop] } {
+      lappend pairs $start $stop
+    }
+  }
+}
+set clock_arrival {}
+foreach pin [all_registers -clock_pins] {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock] } {
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      set register [regsub {/[^/]+$} [get_full_name $pin] {}]
+      if { ![dict exists $clock_arrival $register] || $time > [dict get $clock_arrival $register] } {
+        dict set clock_arrival $register $time
+      }
+    }
+  }
+  $paths finish
+}
+set nominal {}
+foreach {start stop} $pairs {
+  set launch [regsub {/[^/]+$} $start {}]
+  set capture [regsub {/[^/]+$} $stop {}]
+  foreach register [list $launch $capture] {
+    if { ![dict exists $clock_arrival $register] } {
+      fail "no clock arrival at $register with the derates at 1"
+    }
+  }
+  dict set nominal "$start -> $stop" [expr {[dict get $clock_arrival $launch] - [dict get $clock_arrival $capture]}]
+}
+if { ![dict size $nominal] } {
+  fail "no register path crosses a partition boundary with the derates at 1"
+}
+set worst_late 0.0
+set worst_early 0.0
+set over 0
+dict for {key skew} $nominal {
+  if { $skew > $worst_late } {
+    set worst_late $skew
+    set late_key $key
+  }
+  if { $skew < $worst_early } {
+    set worst_early $skew
+    set early_key $key
+  }
+  if { abs($skew) > $skew_budget } {
+    incr over
+  }
+}
+puts [format "flat_timing: %s clock skew across a partition boundary without derates: launch later by up to %.1f ps, earlier by up to %.1f ps, %d of %d register paths over %.0f ps" \
+  $label $worst_late [expr {-$worst_early}] $over [dict size $nominal] $skew_budget]
+if { [info exists late_key] } {
+  puts [format "  %8.1f ps  %s" $worst_late $late_key]
+}
+if { [info exists early_key] } {
+  puts [format "  %8.1f ps  %s" $worst_early $early_key]
+}
+lappend figures [format "boundary skew without derates %.1f to %.1f ps" $worst_early $worst_late]
+
 # Give the verdict of the session
 if { $stage eq "placed" } {
   foreach violation $violations {
