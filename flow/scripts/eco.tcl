@@ -298,11 +298,15 @@ if { ![info exists eco_clock_sink_buffer] } {
 }
 clock_sink_buffers $eco_clock_sink_distance $eco_clock_sink_buffer eco_clock
 
-# Repair setup with a margin too, since the ECO's extraction and sign-off's
-# differ by a picosecond or two (r20's second ECO left one endpoint at
-# -0.1 ps at sign-off), and again after the hold buffers
+# Repair setup with a margin too, and again after the hold buffers. The
+# ECO's figures after its repairs time the new nets without wires, and the
+# changed nets are routed again afterwards: r20's second ECO left one
+# endpoint at -0.1 ps at sign-off, and r27's ECO ended at +6.1 ps on its
+# own extraction for the FFT bus paths into chain_fft_data[107], where
+# sign-off read -1.4 ps on g_chain[3].fft_stage_data[81] to
+# chain_fft_data[107] (7.5 ps lost). The margin is twice that loss.
 if { ![info exists eco_setup_margin] } {
-  set eco_setup_margin 5
+  set eco_setup_margin 15
 }
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
