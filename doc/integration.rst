@@ -129,9 +129,11 @@ clock         pin     period                  notes
 Inside the top, ``core_clk`` runs up a buffered trunk to the centre of the
 central channel and from there to the eight partition clock pins, which all
 see the same number of stages and the same wire. Each partition's registers
-see their clock, on average, 466.5 ps after the partition pin at SS, 333.4
-ps at TT and 257.8 ps at FF (routed partition, runs r13, r20 and r22; the partition's
-views carry this as ``max_clock_tree_path``). The top's own registers are
+see their clock, on average, 442.1 ps after the partition pin at SS, 317.0
+ps at TT and 246.3 ps at FF (routed partition of runs r26 and r27; the
+release's, runs r13 to r22, had 466.5, 333.4 and 257.8 ps; the partition's
+views carry this as ``max_clock_tree_path``). Its port registers see the
+clock later than that mean, by 63 ps at SS in r27 (probe p23). The top's own registers are
 delayed to match the partitions' registers, so the insertion delay that you
 see from the ``core_clk`` pin is that of the partitions' registers. The top's
 timing views carry it as a number, and you balance the parent's clock to

@@ -708,6 +708,17 @@ partition's tree and the top's delay stages scale differently, and what is
 left over adds to the skew. The delay stages are counted at SS, and the FF
 residual is read from the flat timing run.
 
+Flat timing prints the boundary skew in two forms: OpenSTA's ``clk_skew``
+of each register path, which holds the late and early derates less the
+common path, and the clock uncertainty; and, from commit 91c1548, the skew
+with every derate at 1, the figure that the 110 ps is for. On run r22's
+databases the second is up to 185.2 ps at SS (948 of 2,711 register paths
+over 110 ps) and up to 99.4 ps at FF (none over). The budget is not met at
+SS (probe p23): the partition's port registers see the clock 63 to 73 ps
+after the partition's mean register arrival, the figure that the top
+balances to, and the top's registers at the partition ports spread over
+about 160 ps (779.7 to 937.8 ps in r22 at SS against a target of 880.0 ps).
+
 Distribution at the top. All eight partition clock pins sit on the partitions'
 south edges, which both rows turn to the central channel, so the pins lie in
 four pairs along that channel, 12 um apart across it, one pair per column.
@@ -920,11 +931,14 @@ clock slew at TT against 60 ps. The ECO therefore gives each register over
 40 um from its leaf driver (a leaf cluster spans at most 20 um) a BUFx4
 beside it, fed from the net that feeds its leaf buffer, so that the number
 of stages stays and the long wire carries one buffer input on the clock
-layers (r20: 8 registers). And it repairs setup with a 5 ps margin before
-and after the hold repair, since its extraction and sign-off's differ by a
-picosecond or two: without the margin r20 missed by 0.1 ps on one bus
-path, whose launch clock comes through a leaf buffer moved 226 um off a
-partition crossing.
+layers (r20: 8 registers). And it repairs setup with a margin before
+and after the hold repair, since its last figures time the new nets
+without wires and the changed nets are routed again after them: without a
+margin r20 missed by 0.1 ps on one bus path, whose launch clock comes
+through a leaf buffer moved 226 um off a partition crossing, and with
+5 ps r27's first ECO ended at +6.1 ps on the FFT bus paths into
+``chain_fft_data[107]``, where sign-off read -1.4 ps. The margin is 15 ps
+from commit 43049af, twice the 7.5 ps lost there.
 
 The partition's timing views carry no on-chip variation. OpenROAD's
 ``write_timing_model`` leaves the constraints' timing derates out: probe p19

@@ -78,6 +78,12 @@ p20    pnc_top     global rt.  -63.6   n/a       +15.0     0         n/a       n
 p20    pnc_top     ECO         +8.3    0         +5.2      0         0         n/a       own extraction (before: -24.5, -12.6 ps); 38 hold buffers
 r26    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     SIGNOFF PASS; far-register clock buffers, 25 ps hold margin
 p21    pnc_top     global rt.  +1.3    0         +15.2     0         n/a       n/a       on r26's views: 21 hold buffers (r20: 314); GRT-0228 recovered twice
+p22    pnc_top     global rt.  n/a     n/a       n/a       n/a       n/a       n/a       forecast of r27's top on r26's views; stopped for memory
+p23    both        flat        n/a     n/a       n/a       n/a       n/a       n/a       r22: boundary skew without derates 185.2 ps at SS; cause read
+r27    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     clean clone, make signoff: SIGNOFF PASS, equals r26; release passes
+r27    pnc_top     global rt.  +1.3    0         +15.2     0         n/a       n/a       as p21 at 10 threads; GRT-0228 recovered twice; 0 router violations
+r27    pnc_top     sign-off    -1.4    -1.4      +5.7      0         n/a       n/a       first ECO (5 ps margin): SIGNOFF FAIL on 1 setup endpoint; stopped
+r27    pnc_top     sign-off    +18.0   0         +5.8      0         0         3,790     ECO 43049af (15 ps margin): SIGNOFF PASS, 29 passed; IR 1.41%
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -91,9 +97,10 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r17_partition_rebuilt_top_eco.rst`` (with probes p10 to p12 and run r18),
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
 ``r22_release.rst`` (with probe p19 and run r23),
-``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21);
+``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21),
+``r27_clean_signoff.rst`` (run r27, with probes p22 and p23);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_chain_r26_route.png`` and ``pnc_chain_r26_cells.png`` (r26), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.

@@ -18,37 +18,56 @@ them, the supply straps over everything. The routed top of run r16 is in
 `runs/pnc_chain_cells.png`, `runs/pnc_top_cts_cells.png` (r13) and `runs/pnc_top_cells.png` (r22, final) show the
 cell density, the macros and the clock nets of each level (`make pictures`);
 `runs/pnc_chain_r26_cells.png` and `runs/pnc_chain_r26_route.png` (routed, with
-the supply grid) show r26's partition.
+the supply grid) show r26's partition, which r27 rebuilt unchanged, and
+`runs/pnc_top_r27_cells.png` r27's final top.
 
 ## Status
 
-**Since the release, the partition has changed and is SIGNOFF PASS again
-(run r26); the top has not been rebuilt on it.** The partition's synthesis
-now puts each synchronous reset behind an AND2 or OR2 cell of its own
-(commit 7c280cb), so that its netlist comes out of reset known: the
-partition's final netlist passes the four-state run in r24, r25 and r26,
-where the release's fails at cycle 3449. Its views are written with every
-input undriven. Further changes came from r24's and r25's sign-off
-runs (`runs/r24_partition_reset_gates.rst`): the scan stitch buffers the
-`scan_in` ports (becf8af), the tree stage gives registers far from their
-clock driver a buffer of their own, the hold margin is 25 ps and the route
-stage repairs slews with a 10% margin (c3b635d). r26, the partition built
-from synthesis at c3b635d with `NUM_CORES=8`: `signoff run
-signoff/pnc_chain.toml` SIGNOFF PASS, 28 checks passed, and with
-`--release` 29 passed; setup +24.0 ps, hold +13.8 ps, 51,959 cells from
-synthesis, 7,769.3 um2 of cells. r24 to r26 ran in a work tree of the
-repository with a build area of their own, not in a clean clone;
-`runs/signoff.csv` holds r26's partition figures and r22's top figures.
-The top's route stage met an OpenROAD global-router error in r24
-(GRT-0228); with the recovery of commit 92375f3, probe p20 routed the top
-on r24's partition views to 0 router violations, and its ECO ended at
-+8.3 ps of setup and +5.2 ps of hold on its own extraction (not signed
-off, since those views are not r26's). On r26's views, probe p21 built the
-top to global routing: setup +1.3 ps and hold +15.2 ps after the repair
-rounds (r20: -18.1 ps and +15.0 ps), and was stopped in detailed routing. No `make signoff` has run
-both levels at these commits, so the signed-off design is still the
-release below, and flat timing and the top's netlist runs with the new
-partition are open.
+**Run r27: one `make signoff` from a clean clone gives SIGNOFF PASS at
+both levels on the reset-gated partition** (`runs/r27_clean_signoff.rst`).
+r27 is `make signoff RUN=r27 CHAIN_CORES=8 TOP_CORES=10 SIGNOFF_CORES=10`
+on a clean clone of commit f4443ff with an empty build area. Its first
+pass built both levels from synthesis; the top's sign-off failed by
+1.4 ps of setup on one FFT bus endpoint, so the ECO's setup margin went
+from 5 to 15 ps (commit 43049af) and the same `make signoff` ran again at
+43049af in the same clone, rerunning the top's ECO and everything after
+it (stages rerun when their inputs' content changes; only the ECO's
+script had changed). The figures below are r27's.
+
+- `pnc_chain`: SIGNOFF PASS, 28 checks passed, and `--release`: SIGNOFF
+  PASS, 29 passed. The partition is r26's rebuilt: its views, abstract and
+  latencies came out byte for byte equal. Setup +24.0 ps, hold +13.8 ps,
+  7,769.3 um2 of cells, 51,959 cells from synthesis, clock slew 43.6 ps,
+  port skew 45.0 ps, static drop 0.26% (estimate), DRC and LVS clean,
+  0 router violations.
+- `pnc_top`: SIGNOFF PASS, 29 checks passed. Setup +18.0 ps at SS in
+  `func` (+452.3 ps in shift), hold +5.8 ps at FF and +12.4 ps at TT;
+  worst slew 290.1 ps against 320 ps; clock slew 46.8 ps at TT; port skew
+  46.8 ps at SS; static drop 1.41% (estimate, typical SRAM model); DRC on
+  the deck's 568 sampled windows, LVS, routing with 0 router violations,
+  power 491.7 mW, crossings, equivalence, the benches, gate-level runs and
+  the levels check. The top's `--release` run was not made.
+- Own checks: the scan chains flush at both levels (4 partition chains,
+  20 top chains); the four-state runs pass on the RTL and on the final
+  netlists of both levels, the top's with eight partition netlists (the
+  release's pending row `four_state_simulation` is closed); flat timing
+  passes in all four sessions (`func` and shift at SS and FF: setup
+  +18.0 ps at SS, hold +5.8 ps at FF, +17.2 ps at SS); the withdrawn-shape
+  check passes on the build and on every hand-off view; the memory map
+  agrees with the RTL; the hand-off wrote 35 files
+  (`runs/r27_manifest.tsv`); the SLVT share is 8.1% in the partition,
+  3.9% in the top and 7.9% in all. `check_floorplan` passes 20 of 21 and
+  fails the partition's utilization, 57.0% against the plan's 54% +-2
+  (new pending row `partition_utilization`), so `make signoff` exited with
+  status 2. Clock skew across the partition boundary without derates is
+  up to 160.0 ps at SS (602 of 2,683 register paths over the
+  specification's 110 ps) and 92.0 ps at FF (none over); pending row
+  `clock_skew`.
+
+`runs/signoff.csv` holds r27's figures of both levels, written by its
+sign-off runs with `--record`. Since r27 the repository has changed in
+documents only. The tag `v1.0` (below) stays on the release of r22, whose
+partition netlist fails the four-state run.
 
 **Release 1.0: both levels are SIGNOFF PASS** in run r22
 (`runs/r22_release.rst`), and both pass the release bars (`signoff run
@@ -114,15 +133,12 @@ build and on every hand-off view; the memory map agrees with the RTL; the
 hand-off wrote 35 files (`runs/r22_manifest.tsv`); the SLVT share is 9.2% in
 the partition, 4.1% in the top and 8.9% in all.
 
-Not met, each in `signoff/pending` with its figure: at the release the
-partition's netlist four-state run fails at cycle 3449 from X-pessimism,
-and the fix (r26) has not been through a `make signoff` of both levels
-(`four_state_simulation`); clock skew across the partition boundary is up
-to 304.6 ps for setup and 320.3 ps for hold at SS in r22's flat timing,
-against the 110 ps that the specification allows (`clock_skew`); the
-partition has 51,959 cells from synthesis in r26 (47,901 at the release)
-against the plan's 24,000 (`partition_cells`). `make signoff` on the
-release exits with status 2.
+Not met at the release, each then in `signoff/pending` with its figure:
+the partition's netlist four-state run failed at cycle 3449 from
+X-pessimism (fixed from commit 7c280cb; both netlists pass in r27, and the
+row is gone); clock skew across the partition boundary (`clock_skew`, with
+r27's figures); the partition's cell count (`partition_cells`). `make
+signoff` on the release exits with status 2.
 
 The flow steps that this closure added:
 
@@ -139,7 +155,7 @@ The flow steps that this closure added:
   a clock buffer of its own for each register over 40 um from its leaf
   driver (r20's first sign-off: 77.0 ps of clock slew at TT on three
   ring-clock registers 42 to 120 um from theirs); setup repaired with a
-  5 ps margin (r21); hold repaired with the partition views' hold checks
+  margin, 5 ps from r21 and 15 ps from r27; hold repaired with the partition views' hold checks
   derated by 1.15, since the views carry no on-chip variation (r22).
 
 The flow's own timing agrees with sign-off's to a picosecond or two. The
@@ -177,9 +193,6 @@ Known weaknesses, besides the pending items:
 - The route stage repairs the partition's design rules and setup on port
   budgets read before any wires, as the ECO did before this change; the
   partition still signs off.
-- The release partition's four-state netlist run fails from X-pessimism
-  (pending row `four_state_simulation`); the partition of r26 passes it, and
-  its top has not been built.
 - The partition's hold repair works on global-route estimates, which read
   up to 16 ps more hold than the extracted wires on r25's scan paths and
   put 104 ps on a port wire that extraction gave 57 ps. The partition has
@@ -205,14 +218,17 @@ Known weaknesses, besides the pending items:
   has not been run end to end. Its rebuild r23 gave r20's partition and
   r20's top through global routing, instance for instance, and was stopped
   in detailed routing.
-- The top's registers at the partition ports are clocked up to about
-  300 ps before or after the partition registers across the boundary
-  (r22, SS). The partition's port registers sit behind chains of delay
-  buffers that the tree builder adds to balance its branches (13 ahead of
-  the register tree on the path read), so they see the clock later than
-  the top's registers on the same paths. Hold repair absorbs the difference
-  on the top's side. `make flat-timing`
-  now prints the boundary skew.
+- Clock skew across the partition boundary is over the specification's
+  110 ps at SS (pending row `clock_skew`). Flat timing's first figure,
+  OpenSTA's `clk_skew`, holds the derates and the uncertainty; from commit
+  91c1548 it also prints the skew without derates, the figure the budget
+  is for (r22: up to 185.2 ps at SS, 99.4 ps at FF). Probe p23 found the
+  cause: the partition's port registers see the clock 63 to 73 ps after the
+  partition's mean register arrival, to which the top balances its own,
+  and the top's registers at the partition ports spread over about 160 ps.
+  The fix, a port-register latency in the views and the top's port
+  registers balanced to it, needs the top rebuilt from its clock tree and
+  has not been built.
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
@@ -225,26 +241,26 @@ Known weaknesses, besides the pending items:
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07; top on r22's final netlists |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
-| partition setup slack at SS, routed, extracted | met | +24.0 ps (release: +9.9 ps) | r26 (release: r07, r13, r14, r17, r20, r22) |
-| partition hold slack at FF, routed, extracted | met | +13.8 ps (release: +3.1 ps) | r26 (release: r07 to r22) |
-| partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07, r26 |
-| partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.26% (release: 0.20%; estimates, typical SRAM model) | r26 (release: r07) |
-| partition clock slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, 45.0 ps (release: 46.6 ps, 49.7 ps) | r26 (release: r07) |
-| partition cells | 24,000 planned | 51,959 from synthesis, 48,696 logic cells, 56,196 placed (release: 47,901, 43,649, 50,065), `LEAK_TAPS` = 1 | r26 (release: r07) |
-| partition utilization | 54% | 57.0% (release: 55.0%) | r26 (release: r07) |
+| partition setup slack at SS, routed, extracted | met | +24.0 ps (release: +9.9 ps) | r26, r27 (release: r07, r13, r14, r17, r20, r22) |
+| partition hold slack at FF, routed, extracted | met | +13.8 ps (release: +3.1 ps) | r26, r27 (release: r07 to r22) |
+| partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r07, r26, r27 |
+| partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.26% (release: 0.20%; estimates, typical SRAM model) | r26, r27 (release: r07) |
+| partition clock slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, 45.0 ps (release: 46.6 ps, 49.7 ps) | r26, r27 (release: r07) |
+| partition cells | 24,000 planned | 51,959 from synthesis, 48,696 logic cells, 56,196 placed (release: 47,901, 43,649, 50,065), `LEAK_TAPS` = 1; pending | r26, r27 (release: r07) |
+| partition utilization | 54% +-2 | not met: 57.0% (release: 55.0%); pending | r26, r27 (release: r07) |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | setup +3.0 ps at SS in `func`, +395.2 ps in shift; hold +4.6 ps at FF, +10.0 ps at TT (r20: setup -0.1 ps) | r22 |
+| top setup and hold, routed, extracted | met | setup +18.0 ps at SS in `func`, +452.3 ps in shift; hold +5.8 ps at FF, +12.4 ps at TT (release r22: +3.0 ps, +4.6 ps; r27's first ECO: setup -1.4 ps) | r27 |
 | flat timing across the hierarchy, SS and FF, both modes | met | setup +3.0 ps, hold +4.6 ps; across the partition boundary +47.8 ps setup, +14.3 ps hold (r20: -5.6 ps) | r22 |
-| top slew at SS | at most 320 ps | no pin over, worst 299.9 ps (r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r22 |
-| top clock slew at TT, port skew | 60 ps, 50 ps | 40.6 ps, 35.4 ps | r20, r22 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.50% (estimate, typical SRAM model) | r20, r22 |
-| top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20, r22 |
-| top channels | at most 12 um | widest 11.90 um (check_floorplan on the placed top) | r13, r22 |
+| top slew at SS | at most 320 ps | no pin over, worst 290.1 ps (release r22: 299.9 ps; r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r27 |
+| top clock slew at TT, port skew | 60 ps, 50 ps | 46.8 ps, 46.8 ps (release r22: 40.6 ps, 35.4 ps) | r27 |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.41% (estimate, typical SRAM model; release r22: 1.50%) | r27 |
+| top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20, r22, r27 |
+| top channels | at most 12 um | widest 11.90 um (check_floorplan on the final top) | r13, r22, r27 |
 | SLVT share | at most 32% | partition 9.2%, top 4.1%, in all 8.9% (final netlists) | r20, r22 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
-| partition netlist four-state run | no control output unknown after reset | passes (release: fails at cycle 3449) | r26 (release: r13 to r22) |
+| four-state runs of the final netlists | no control output unknown after reset | partition and top (with eight partition netlists) pass (release: the partition fails at cycle 3449) | r27; partition also r24 to r26 (release: r13 to r22) |
 
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. The
@@ -252,10 +268,11 @@ partition's figures are from its sign-off runs r07 (RTL of commit c3e8086,
 stages of commit 8d52a0e), r13, r14, r17, r20 and r22, which gave the same
 figures; its gate-level runs pass there. Rows that name r26 come from the
 partition built at commit c3b635d and signed off with `--record` (commit
-edc5943 holds its figures). The top's are from its sign-off
-run r22 (the `make signoff` of commit 54c07ca on r20's earlier stages,
-described under Status), on extracted wires, unless the row names another
-run.
+edc5943 holds its figures). Rows that name r27 come from the `make
+signoff` of run r27 (commits f4443ff and 43049af, described under Status),
+whose partition equals r26's; `runs/signoff.csv` holds its figures. Top
+rows that name r22 are the release's (the `make signoff` of commit 54c07ca
+on r20's earlier stages), on extracted wires.
 
 ## Tools
 
