@@ -8,16 +8,16 @@ area: both levels from synthesis, the sign-off command on each with
 ``CHAIN_CORES`` and ``TOP_CORES`` to the Makefile, so that the partition
 runs at the 8 threads of r26 and the top at 10; its flow inputs are those
 of commit 326d624. The partition is the one of runs r24 to r26 (reset gate
-cells, far-register clock buffers, 25 ps hold margin); the top had not been
-built on it before.
+cells, far-register clock buffers, 25 ps hold margin); no top had been routed
+on it before (probe p21 stopped in detailed routing).
 
 The partition
 -------------
 
 Synthesis, placement and the clock tree repeated r26 (the synthesized
 netlist is the same apart from source paths, the legalized HPWL is the
-same 250,792.7 um), detailed routing ended with 0 violations (2,802 s,
-22.0 GB peak), and the three timing views, the abstract and the latency
+same 250,792.7 um), the route stage ended with 0 router violations
+(2,802 s, 22.0 GB peak), and the three timing views, the abstract and the latency
 files came out byte for byte equal to r26's. So r27's partition is r26's,
 rebuilt from a clean clone.
 
