@@ -84,6 +84,7 @@ r27    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7
 r27    pnc_top     global rt.  +1.3    0         +15.2     0         n/a       n/a       as p21 at 10 threads; GRT-0228 recovered twice; 0 router violations
 r27    pnc_top     sign-off    -1.4    -1.4      +5.7      0         n/a       n/a       first ECO (5 ps margin): SIGNOFF FAIL on 1 setup endpoint; stopped
 r27    pnc_top     sign-off    +18.0   0         +5.8      0         0         3,790     ECO 43049af (15 ps margin): SIGNOFF PASS, 29 passed; IR 1.41%
+r27    pnc_top     release     +18.0   0         +5.8      0         0         3,790     signoff run --release at dd12e29: SIGNOFF PASS, 30 passed
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,

@@ -138,8 +138,10 @@ does (SIGNOFF PASS, 28 passed, the same figures). The hand-off manifest
 marks the clone as changed, because the two ``--record`` runs had
 rewritten ``runs/signoff.csv`` in it; that file was committed afterwards
 with r27's figures. The partition's ``--release`` run was made at
-f4443ff, after the first pass's partition sign-off; the top's was not
-made.
+f4443ff, after the first pass's partition sign-off. The top's, ``signoff
+run signoff/pnc_top.toml --release -j 8`` in the clone at commit dd12e29
+(documents and ``runs/signoff.csv`` only since 43049af): SIGNOFF PASS,
+30 checks passed (DRC 3,212 s).
 The picture ``pnc_top_r27_cells.png`` (``make pictures``) shows r27's
 final top: cell density, the partitions and the clock nets.
 

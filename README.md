@@ -46,7 +46,8 @@ script had changed). The figures below are r27's.
   46.8 ps at SS; static drop 1.41% (estimate, typical SRAM model); DRC on
   the deck's 568 sampled windows, LVS, routing with 0 router violations,
   power 491.7 mW, crossings, equivalence, the benches, gate-level runs and
-  the levels check. The top's `--release` run was not made.
+  the levels check. `signoff run signoff/pnc_top.toml --release` at commit
+  dd12e29 (documents only since 43049af): SIGNOFF PASS, 30 passed.
 - Own checks: the scan chains flush at both levels (4 partition chains,
   20 top chains); the four-state runs pass on the RTL and on the final
   netlists of both levels, the top's with eight partition netlists (the
