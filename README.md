@@ -65,6 +65,11 @@ script had changed). The figures below are r27's.
   specification's 110 ps) and 92.0 ps at FF (none over); pending row
   `clock_skew`.
 
+Open, each a row of `signoff/pending` with its figure: `partition_cells`
+(51,959 cells from synthesis against the plan's 24,000), `partition_utilization`
+(57.0% against 54% +-2) and `clock_skew` (160.0 ps at SS against 110 ps).
+Closed in r27: the four-state runs of both final netlists.
+
 `runs/signoff.csv` holds r27's figures of both levels, written by its
 sign-off runs with `--record`. Since r27 the repository has changed in
 documents only. The tag `v1.0` (below) stays on the release of r22, whose
@@ -251,13 +256,14 @@ Known weaknesses, besides the pending items:
 | partition utilization | 54% +-2 | not met: 57.0% (release: 55.0%); pending | r26, r27 (release: r07) |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
 | top setup and hold, routed, extracted | met | setup +18.0 ps at SS in `func`, +452.3 ps in shift; hold +5.8 ps at FF, +12.4 ps at TT (release r22: +3.0 ps, +4.6 ps; r27's first ECO: setup -1.4 ps) | r27 |
-| flat timing across the hierarchy, SS and FF, both modes | met | setup +3.0 ps, hold +4.6 ps; across the partition boundary +47.8 ps setup, +14.3 ps hold (r20: -5.6 ps) | r22 |
+| flat timing across the hierarchy, SS and FF, both modes | met | setup +18.0 ps, hold +5.8 ps; across the partition boundary +147.9 ps setup, +9.9 ps hold (release r22: +3.0, +4.6; boundary +47.8, +14.3) | r27, commit 43049af |
+| clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 160.0 ps at SS, 602 of 2,683 register paths over; 92.0 ps at FF, none over; pending | r27, commit 43049af (release r22: 185.2 ps at SS) |
 | top slew at SS | at most 320 ps | no pin over, worst 290.1 ps (release r22: 299.9 ps; r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r27 |
 | top clock slew at TT, port skew | 60 ps, 50 ps | 46.8 ps, 46.8 ps (release r22: 40.6 ps, 35.4 ps) | r27 |
 | top static IR drop | at most 2.5% (its share of 3%) | 1.41% (estimate, typical SRAM model; release r22: 1.50%) | r27 |
 | top DRC | clean | clean on the 568 sampled windows (r11: 55,017 V6 spacing markers) | r13, r15, r16, r18, r19, r20, r22, r27 |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the final top) | r13, r22, r27 |
-| SLVT share | at most 32% | partition 9.2%, top 4.1%, in all 8.9% (final netlists) | r20, r22 |
+| SLVT share | at most 32% | partition 8.1%, top 3.9%, in all 7.9% (final netlists; release r22: 9.2%, 4.1%, 8.9%) | r27 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 26, 18 | commit 53bcdcd |
 | line and branch coverage | 90% each | partition 99.8%, 99.1%; top 100%, 98.8% | r07; top with commit 34243f4 |
 | withdrawn 256x128 SRAM in the build | none | none | `make check-withdrawn` |
