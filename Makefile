@@ -181,7 +181,8 @@ $(TOP)/3_place_timing.rpt: $(TOP)/3_place.odb flow/scripts/report.tcl
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_branches.tcl flow/scripts/balance_ports.tcl \
 	  flow/scripts/clock_port_trees.tcl flow/scripts/port_registers.tcl flow/scripts/clock_leaf_registers.tcl \
-	  flow/scripts/clock_crossings.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain_FF.latency
+	  flow/scripts/clock_crossings.tcl flow/scripts/clock_boundary_trees.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
+	  constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain_FF.latency $(CHAIN)/pnc_chain_SS.port_latency $(CHAIN)/pnc_chain_FF.port_latency
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call openroad_stage,pnc_top,flow/scripts/cts.tcl,4_cts)

@@ -96,6 +96,17 @@ set clock_port_groups {
 set clock_port_leaf_size 16
 set clock_port_buffer BUFx12f_ASAP7_75t_R
 set clock_port_leaf_buffer BUFx8_ASAP7_75t_R
+# The top's registers at the partitions' pins on a tree for each column of
+# partitions, fed from the column's branch of the trunk and delayed at SS to
+# the partitions' data-pin registers (run r27: 160.0 ps of clock skew across
+# the boundary at SS, against 110 ps)
+set boundary_trees 1
+set boundary_delay_corner SS
+# Each column's registers in clusters of at most 50 um, each with its own
+# feed and delay (probe p24: one tree a column spread them over 235 ps)
+set boundary_cluster_extent 50.0
+# Two rings: the registers at the pins and those one register stage from them
+set boundary_rings 2
 # Port registers of the core clock, brought to one clock arrival after the
 # tree for the port skew limit
 set balanced_ports {fft_data* fft_valid* fft_first* fft_frame eq_data* eq_valid*}

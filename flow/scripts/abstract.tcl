@@ -36,6 +36,28 @@ if { ![string match 3_* $abstract_stage] } {
   set handle [open $results/${design}_$corner.latency w]
   puts $handle [format %.1f [mean_clock_arrival core_clk]]
   close $handle
+
+  # Mean clock arrival of the registers at the data pins, which the top's
+  # registers at those pins are balanced to; the clock, test, scan and reset
+  # pins are left out. On run r27's partition (probe p24) the 189 registers
+  # averaged 463.0 ps at SS, against 442.1 ps for all registers.
+  source flow/scripts/port_registers.tcl
+  set pins [port_register_clock_pins {cfg_* eq_* fft_* fill_* phase_* pilot_* proc_done status_* sym_*}]
+  set total 0.0
+  foreach iterm $pins {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    get_property $pin arrival_max_rise
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [lindex [dict get $times core_clk] 1]}]
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 732 "No register at the data pins of $design."
+  }
+  set port_latency [sta::time_sta_ui [expr {$total / [llength $pins]}]]
+  set handle [open $results/${design}_$corner.port_latency w]
+  puts $handle [format %.1f $port_latency]
+  close $handle
+  utl::info FLW 733 [format "%d registers at the data pins, mean clock arrival %.1f at %s." [llength $pins] $port_latency $corner]
 }
 
 # Timing model of this corner

@@ -135,45 +135,61 @@ if { [info exists port_tree_roots] } {
   }
 }
 
-# Delay each early group of port registers by one buffer stage a pass.
-# Where a stage oversteps, the nearer of the two arrivals is kept.
-set moved [dict create]
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set groups [dict create]
-  foreach iterm $clock_pins {
-    dict lappend groups [[$iterm getNet] getName] $iterm
-  }
-  set changes 0
-  dict for {name loads} $groups {
-    set net [[ord::get_db_block] findNet $name]
-    set total 0.0
-    foreach iterm $loads {
-      set total [expr {$total + [pin_arrival $iterm]}]
+# Delay each early group of registers (the loads of one clock net) by one
+# buffer stage a pass, with arrivals from the given command. Where a stage
+# oversteps, the nearer of the two arrivals is kept.
+proc balance_leaf_groups {label clock_pins target arrival} {
+  global balance_tolerance balance_index
+  set moved [dict create]
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set groups [dict create]
+    foreach iterm $clock_pins {
+      dict lappend groups [[$iterm getNet] getName] $iterm
     }
-    set offset [expr {$target - $total / [llength $loads]}]
-    set key [lindex [lsort [lmap iterm $loads {[$iterm getInst] getName}]] 0]
-    if { [dict exists $moved $key] && [dict get $moved $key] eq "done" } {
-      continue
-    }
-    set ours [string match port_clock_balance_* [[[net_driver $net] getInst] getName]]
-    if { $offset > $balance_tolerance } {
-      insert_clock_chain $net $loads 1
-      dict set moved $key $offset
-      incr changes
-    } elseif { $offset < -$balance_tolerance && $ours } {
-      utl::info FLW 764 [format "Group of %s: %d registers late by %.1f behind a balance stage." $key [llength $loads] [expr {-$offset}]]
-      if { -$offset > [dict get $moved $key] } {
-        remove_clock_stage $net
-        incr changes
+    set changes 0
+    dict for {name loads} $groups {
+      set net [[ord::get_db_block] findNet $name]
+      set total 0.0
+      foreach iterm $loads {
+        set total [expr {$total + [{*}$arrival $iterm]}]
       }
-      dict set moved $key "done"
+      set offset [expr {$target - $total / [llength $loads]}]
+      set key [lindex [lsort [lmap iterm $loads {[$iterm getInst] getName}]] 0]
+      if { [dict exists $moved $key] && [dict get $moved $key] eq "done" } {
+        continue
+      }
+      set ours [string match port_clock_balance_* [[[net_driver $net] getInst] getName]]
+      if { $offset > $balance_tolerance } {
+        insert_clock_chain $net $loads 1
+        dict set moved $key $offset
+        incr changes
+      } elseif { $offset < -$balance_tolerance && $ours } {
+        utl::info FLW 764 [format "Group of %s: %d registers late by %.1f behind a balance stage." $key [llength $loads] [expr {-$offset}]]
+        if { -$offset > [dict get $moved $key] } {
+          remove_clock_stage $net
+          incr changes
+        }
+        dict set moved $key "done"
+      }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap iterm $clock_pins {{*}$arrival $iterm}]
+    utl::info FLW 762 [format "%s pass %d: %d groups moved, %d stages in all, arrivals %.1f to %.1f." \
+      $label $pass $changes $balance_index [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if { $changes == 0 } {
+      break
     }
   }
-  estimate_parasitics -placement
-  set arrivals [lmap iterm $clock_pins {pin_arrival $iterm}]
-  utl::info FLW 762 [format "Pass %d: %d groups moved, %d stages in all, arrivals %.1f to %.1f." \
-    $pass $changes $balance_index [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  if { $changes == 0 } {
-    break
+}
+balance_leaf_groups Ports $clock_pins $target pin_arrival
+
+# The boundary trees' early leaves, against each tree's target at the
+# boundary corner
+if { [info exists boundary_targets] } {
+  proc boundary_arrival {iterm} {
+    return [corner_arrival $iterm $::boundary_delay_corner]
+  }
+  dict for {column target} $boundary_targets {
+    balance_leaf_groups "Boundary tree $column" [dict get $boundary_tree_sinks $column] $target boundary_arrival
   }
 }

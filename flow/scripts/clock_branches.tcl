@@ -9,6 +9,8 @@ proc split_columns {input from_x columns} {
     foreach iterm [lindex $columns 0 1] {
       $iterm connect $output
     }
+    # Keep the column's branch for its boundary tree
+    dict set ::column_nets [lsearch -exact $::column_list [lindex $columns 0]] $output
     return
   }
   set half [expr {[llength $columns] / 2}]
@@ -22,16 +24,59 @@ proc split_columns {input from_x columns} {
   }
 }
 set first_branch [expr {$trunk_index + 1}]
+set column_nets [dict create]
 split_columns $centre_net $trunk_x $column_list
 
 utl::info FLW 774 "Clock trunk: [expr {$trunk_index - $first_branch + 1}] branch buffers to [llength $partition_pins] partition pins."
 
+# The boundary trees from their columns' branches, delayed to the
+# partitions' data-pin registers
+if { [info exists boundary_clusters] } {
+  feed_boundary_trees
+}
+
 # Register tree delay against the partitions
 
-# The partition's mean register clock arrival behind its pin, from its views
-set handle [open $chain_views/pnc_chain_$clock_delay_corner.latency]
-set partition_latency [string trim [read $handle]]
-close $handle
+# The partition's mean register clock arrival behind its pin, from its
+# views; with boundary trees, the mean at its data-pin registers, which the
+# boundary trees meet, so that the register tree meets them too
+if { [info exists boundary_clusters] } {
+  set partition_latency [partition_port_latency $clock_delay_corner]
+} else {
+  set handle [open $chain_views/pnc_chain_$clock_delay_corner.latency]
+  set partition_latency [string trim [read $handle]]
+  close $handle
+}
+
+# Mean clock arrival of the register tree's registers at one corner: every
+# register of the clock, or without boundary trees and port trees where the
+# level has them
+proc register_tree_arrival {corner} {
+  global clock_trunk_port
+  if { ![info exists ::boundary_clusters] } {
+    return [mean_clock_arrival $clock_trunk_port $corner]
+  }
+  set held [dict create]
+  set iterms [boundary_tree_pins]
+  if { [info exists ::port_tree_sinks] } {
+    dict for {group sinks} $::port_tree_sinks {
+      lappend iterms {*}$sinks
+    }
+  }
+  foreach iterm $iterms {
+    dict set held [lindex [get_pins "[[$iterm getInst] getName]/CLK"] 0] 1
+  }
+  lassign [::clock_arrival::measure $clock_trunk_port] name pins means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if { ![dict exists $held $pin] } {
+      set total [expr {$total + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  return [sta::time_sta_ui [expr {$total / $count}]]
+}
 
 # Mean clock arrival at pins at one corner, midway between early and late,
 # once a search has run
@@ -56,7 +101,7 @@ set stages 0
 set previous_error ""
 while { 1 } {
   estimate_parasitics -placement
-  set registers [mean_clock_arrival $clock_trunk_port $clock_delay_corner]
+  set registers [register_tree_arrival $clock_delay_corner]
   set target [expr {[mean_pin_arrival $partition_clock_pins $clock_delay_corner] + $partition_latency}]
   set error [expr {$registers - $target}]
   utl::info FLW 772 [format "Register tree delay at %s: %d stages, registers %.1f, partition pins plus %.1f gives %.1f, off by %.1f." \

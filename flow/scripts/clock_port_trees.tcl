@@ -32,6 +32,13 @@ dict for {group patterns} $clock_port_groups {
   utl::info FLW 781 "Port tree $group: [llength $sinks] registers held off the tree builder, $gated left to it."
 }
 
+# The top's registers at the partitions' pins on trees of their own, where
+# the level asks for it
+if { [info exists boundary_trees] && $boundary_trees } {
+  source flow/scripts/clock_boundary_trees.tcl
+  hold_boundary_registers
+}
+
 proc port_tree_buffer {group master x y} {
   global block port_tree_index
   incr port_tree_index
@@ -135,5 +142,8 @@ proc build_port_trees {} {
     utl::info FLW 782 [format "Port tree %s: %d registers, %d buffers, root at (%.1f, %.1f) um." \
       $group [llength $sinks] [expr {$port_tree_index - $first + 1}] \
       [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  if { [info exists ::boundary_tree_sinks] } {
+    build_boundary_trees
   }
 }
