@@ -105,6 +105,12 @@ set boundary_delay_corner SS
 # Each column's registers in clusters of at most 50 um, each with its own
 # feed and delay (probe p24: one tree a column spread them over 235 ps)
 set boundary_cluster_extent 50.0
+# Grid of the clusters' feed paths round the partitions, a third of a channel
+set boundary_feed_grid 4.0
+# Cluster leaves of up to 24 registers within 30 um on a BUFx16f
+set boundary_leaf_size 24
+set boundary_leaf_diameter 30
+set boundary_leaf_buffer BUFx16f_ASAP7_75t_R
 # Two rings: the registers at the pins and those one register stage from them
 set boundary_rings 2
 # Port registers of the core clock, brought to one clock arrival after the

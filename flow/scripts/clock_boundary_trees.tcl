@@ -192,8 +192,17 @@ proc boundary_clusters {sinks extent} {
 # column, whose registers lie up to 500 um apart, spread them over 235 ps
 # at SS (probe p24).
 proc build_boundary_trees {} {
-  global boundary_tree_sinks boundary_clusters boundary_cluster_extent centre_net port_tree_index dbu
+  global boundary_tree_sinks boundary_clusters boundary_cluster_extent centre_net port_tree_index dbu \
+    clock_port_leaf_size clock_cluster_diameter clock_port_leaf_buffer boundary_leaf_size \
+    boundary_leaf_diameter boundary_leaf_buffer
   set boundary_clusters {}
+
+  # Larger leaves than the port trees', so that a cluster is one to three
+  # levels deep: each level is uncommon clock path on a boundary path
+  set port_leaf [list $clock_port_leaf_size $clock_cluster_diameter $clock_port_leaf_buffer]
+  set clock_port_leaf_size $boundary_leaf_size
+  set clock_cluster_diameter $boundary_leaf_diameter
+  set clock_port_leaf_buffer $boundary_leaf_buffer
   dict for {column sinks} $boundary_tree_sinks {
     set first [expr {$port_tree_index + 1}]
     set clusters [boundary_clusters $sinks [expr {$boundary_cluster_extent * $dbu}]]
@@ -205,6 +214,7 @@ proc build_boundary_trees {} {
     utl::info FLW 786 [format "Boundary tree %s: %d registers in %d clusters, %d buffers." \
       $column [llength $sinks] [llength $clusters] [expr {$port_tree_index - $first + 1}]]
   }
+  lassign $port_leaf clock_port_leaf_size clock_cluster_diameter clock_port_leaf_buffer
 }
 
 # A pin's clock arrival at one corner, midway between early and late, as the
@@ -235,8 +245,135 @@ proc partition_port_latency {corner} {
   return $latency
 }
 
+# A buffered clock tree from a net at a point to pins at points, along the
+# channels: the shortest paths round the partitions on a grid, merged where
+# they share cells, with a BUFx12f wherever the wire that one buffer would
+# drive passes the trunk's step. Feeds laid on a straight line crossed
+# partitions, whose buffers the legalizer moved off their line, and one feed
+# a cluster from a single point left that point's net 264 um across with 23
+# loads (first run r28, stopped at the clock-tree stage).
+proc channel_feed_tree {source_net source_x source_y pins} {
+  global clock_trunk_step boundary_feed_grid block dbu
+  set step [expr {$boundary_feed_grid * $dbu}]
+  set limit [expr {$clock_trunk_step * $dbu}]
+  set die [$block getDieArea]
+  set columns [expr {int(ceil([$die xMax] / double($step)))}]
+  set rows [expr {int(ceil([$die yMax] / double($step)))}]
+  set blocked [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set i [expr {int([$box xMin] / $step)}]} {$i <= int([$box xMax] / $step) && $i < $columns} {incr i} {
+      for {set j [expr {int([$box yMin] / $step)}]} {$j <= int([$box yMax] / $step) && $j < $rows} {incr j} {
+        set cx [expr {($i + 0.5) * $step}]
+        set cy [expr {($j + 0.5) * $step}]
+        if { $cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax] } {
+          dict set blocked "$i,$j" 1
+        }
+      }
+    }
+  }
+  set start "[expr {int($source_x / $step)}],[expr {int($source_y / $step)}]"
+  set goals [dict create]
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set cell "[expr {int($x / $step)}],[expr {int($y / $step)}]"
+    dict lappend goals $cell $iterm
+    dict unset blocked $cell
+  }
+  dict unset blocked $start
+
+  # Shortest paths from the source to every free cell
+  set parent [dict create $start {}]
+  set queue [list $start]
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    lassign [split [lindex $queue $head] ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set next "[expr {$i + $di}],[expr {$j + $dj}]"
+      if { $i + $di < 0 || $j + $dj < 0 || $i + $di >= $columns || $j + $dj >= $rows
+           || [dict exists $blocked $next] || [dict exists $parent $next] } {
+        continue
+      }
+      dict set parent $next [lindex $queue $head]
+      lappend queue $next
+    }
+  }
+
+  # Merge the paths to the goals into one tree of cells
+  set children [dict create]
+  dict for {cell iterms} $goals {
+    if { ![dict exists $parent $cell] } {
+      utl::error FLW 778 "No channel path from ($source_x, $source_y) to the clock pin [[[lindex $iterms 0] getInst] getName]."
+    }
+    for {set node $cell} {[dict get $parent $node] ne {}} {set node $above} {
+      set above [dict get $parent $node]
+      if { [dict exists $children $above] && $node in [dict get $children $above] } {
+        break
+      }
+      dict lappend children $above $node
+    }
+  }
+
+  # Wire below each cell, leaves first; a child whose wire would take its
+  # parent's net past the step gets a buffer, the longest first
+  set order [list $start]
+  for {set head 0} {$head < [llength $order]} {incr head} {
+    if { [dict exists $children [lindex $order $head]] } {
+      lappend order {*}[dict get $children [lindex $order $head]]
+    }
+  }
+  set buffered [dict create]
+  set load [dict create]
+  foreach node [lreverse $order] {
+    set edges {}
+    if { [dict exists $children $node] } {
+      foreach child [dict get $children $node] {
+        lappend edges [list $child [expr {$step + [dict get $load $child]}]]
+      }
+    }
+    set edges [lsort -real -decreasing -index 1 $edges]
+    set total [tcl::mathop::+ 0 {*}[lmap edge $edges { lindex $edge 1 }]]
+    foreach edge $edges {
+      if { $total <= $limit } {
+        break
+      }
+      dict set buffered [lindex $edge 0] 1
+      set total [expr {$total - [lindex $edge 1] + $step}]
+    }
+    dict set load $node $total
+  }
+
+  # Build the nets from the source down
+  set net_of [dict create $start $source_net]
+  set added 0
+  foreach node $order {
+    set net [dict get $net_of $node]
+    if { [dict exists $goals $node] } {
+      foreach iterm [dict get $goals $node] {
+        $iterm connect $net
+      }
+    }
+    if { ![dict exists $children $node] } {
+      continue
+    }
+    foreach child [dict get $children $node] {
+      if { [dict exists $buffered $child] } {
+        lassign [split $child ,] i j
+        dict set net_of $child [trunk_buffer $net [expr {($i + 0.5) * $step}] [expr {($j + 0.5) * $step}]]
+        incr added
+      } else {
+        dict set net_of $child $net
+      }
+    }
+  }
+  utl::info FLW 777 [format "Channel feed from (%.1f, %.1f) um: %d pins, %d cells of path, %d buffers." \
+    [expr {$source_x / $dbu}] [expr {$source_y / $dbu}] [llength $pins] [llength $order] $added]
+}
+
 # Feed each cluster's tree from its column's branch, through a buffer at
-# the branch's end and a buffered wire, then delay the cluster's root until
+# the branch's end and a tree along the channels, then delay the cluster's root until
 # its registers' mean reaches the column's partition pins plus the
 # partitions' port latency at the boundary corner. All clusters take a stage
 # a round; each keeps the nearer of its last two stage counts.
@@ -249,15 +386,19 @@ proc feed_boundary_trees {} {
     dict set latency $corner [partition_port_latency $corner]
   }
   set index 0
+  set feeds [dict create]
   foreach cluster $boundary_clusters {
     lassign $cluster column root x y sinks
-    set column_x [lindex $column_list $column 0]
     set root_input [$root findITerm A]
     $root_input disconnect
-    set start [trunk_buffer [dict get $column_nets $column] $column_x $trunk_y]
-    $root_input connect [trunk_path $start $column_x $trunk_y $x $y]
+    dict lappend feeds $column [list $root_input $x $y]
     dict set stages $index 0
     incr index
+  }
+  dict for {column roots} $feeds {
+    set column_x [lindex $column_list $column 0]
+    set start [trunk_buffer [dict get $column_nets $column] $column_x $trunk_y]
+    channel_feed_tree $start $column_x $trunk_y $roots
   }
   estimate_parasitics -placement
   dict for {column entry} $column_nets {
