@@ -690,8 +690,12 @@ figure                                 SS budget    kept by
 port to partition pins, each           T_pin        the trunk, equal for all eight pins
 partition pin to its registers, mean   L_part       the partition's tree (its views
                                                     carry it as a number)
+partition pin to its registers at its  L_port       the partition's tree (written
+data pins, mean                                     beside its views)
 port to the top's registers, mean      T_pin +      the register tree and its delay
-                                       L_part       stages
+                                       L_port       stages
+port to the top's registers at the     T_pin +      the boundary clusters and their
+partition pins, each cluster's mean    L_port       delay stages
 =====================================  ===========  ===================================
 
 The skew allowed across the boundary is the sum of what each side allows at
@@ -711,13 +715,85 @@ residual is read from the flat timing run.
 Flat timing prints the boundary skew in two forms: OpenSTA's ``clk_skew``
 of each register path, which holds the late and early derates less the
 common path, and the clock uncertainty; and, from commit 91c1548, the skew
-with every derate at 1, the figure that the 110 ps is for. On run r22's
+with every derate at 1, the figure that the 110 ps is for. From commit
+(this change) flat timing fails a session in which any register path
+across the boundary has more than 110 ps of skew without derates; on run
+r27's databases it fails ``func`` at SS with 602 paths over. On run r22's
 databases the second is up to 185.2 ps at SS (948 of 2,711 register paths
-over 110 ps) and up to 99.4 ps at FF (none over). The budget is not met at
-SS (probe p23): the partition's port registers see the clock 63 to 73 ps
-after the partition's mean register arrival, the figure that the top
-balances to, and the top's registers at the partition ports spread over
-about 160 ps (779.7 to 937.8 ps in r22 at SS against a target of 880.0 ps).
+over 110 ps) and up to 99.4 ps at FF (none over); on run r27's, 160.0 ps
+at SS (602 of 2,683 over) and 92.0 ps at FF. The budget was not met at SS
+because the top's registers at the partition pins hung on the tree
+builder's leaves and spread over about 160 ps (779.7 to 937.8 ps in r22 at
+SS, late arrivals with the 5% derate). Probe p23 also read the partition's
+data-pin registers 63 to 73 ps after its mean register arrival; that
+figure set late, derated arrivals with the clock port's driving cell
+against the mean of early and late arrivals. Counted alike, midway between
+early and late and without the driving cell, as the partition's views
+count their latency, the 189 registers at the data pins average 463.0 ps
+at SS and 264.6 ps at FF behind the pin, against 442.1 and 246.3 ps for all
+registers (run r27's partition, probe p24): 20.9 and 18.3 ps later.
+
+Boundary clusters. From commit 17f5113 the top's registers at the
+partition pins leave the tree builder. Before the tree builder runs, the
+flow finds, for each column of partitions (the two partitions whose clock
+pins share a branch of the trunk), the top's registers that a data pin of
+those partitions meets through combinational cells (the launching
+registers of its inputs and the capturing registers of its outputs; clock,
+test and scan pins left out), then the registers one register stage from
+those (the second ring): 503 registers a column, 2,012 in all. A register
+that meets two columns (92) or sits behind a clock gate or on a port tree
+(8) stays with the tree builder. The second ring is there because with
+the first alone (probe p24) the paths from the combiner's column registers
+into its sums, and along the FFT bus into the registers at the partition
+pins, which the tree builder had clocked alike, lost up to 108 ps to the
+spread of the tree builder's leaves. After the tree builder has run, each
+column's registers are split at the middle of the longer side until each
+cluster fits in 50 um, and each cluster gets a tree as the port trees do,
+with leaves of up to 24 registers within 30 um on a BUFx16f, so that a
+cluster is one to three levels deep. Once the trunk's branches exist, a
+BUFx12f at the end of each column's branch drives one feed tree to all of
+the column's clusters. The feed follows the shortest paths round the
+partitions on a 4 um grid (a third of a channel), merged where they share
+cells, with a BUFx12f wherever the wire below one buffer would pass 60 um,
+the trunk's step. All clusters then take BUFx4 delay stages at their roots
+a round at a time until each cluster's mean arrival at SS reaches the mean
+arrival at its column's two partition pins plus L_port, each keeping the
+nearer of its last two counts. Arrivals are counted midway between early
+and late, which is the arrival with the derates at 1. The port balance
+step then delays each leaf of a cluster that is more than 10 ps early. The
+register tree's delay stages now aim at L_port at FF as well, and its mean
+leaves out the port trees' and the clusters' registers.
+
+Probe p24 built this at the clock-tree stage on run r27's placement, with
+estimated wires, in four versions:
+
+==========================  =============  ========  =============  ============
+version                     registers at   setup     hold buffers   worst column
+                            SS, spread                              net
+==========================  =============  ========  =============  ============
+r27, tree builder           779.7 to       -69.3 ps  2,177          --
+                            937.8 (r22)
+one tree a column           898 to 1,133   -95.0 ps  4,914          --
+clusters, straight feeds,   852.5 to       +1.5 ps   1,236          23 loads,
+one feed a cluster          924.9                                   264 um
+clusters, channel feed      841.4 to       -52.5 ps  2,446          3 loads
+tree (commit 17f5113)       920.2
+==========================  =============  ========  =============  ============
+
+One tree a column failed because its root stood at the column's centroid
+and the registers lie up to 500 um apart. The straight feeds crossed
+partitions, whose buffers the legalizer moved off their line, and twenty
+feeds starting at one point were legalized along 264 um of the central
+channel on the column's branch, so that version was stopped before
+routing (first start of run r28). With the channel feed tree the clusters'
+means came within 15.5 ps of their targets of 861.3 to 863.8 ps at SS (a
+BUFx4 stage is about 30 ps there). The latest registers are the second
+ring's FFT bus stages on the die's north and south edges, up to 500 um
+from their column's branch along the channels, which arrive up to 57 ps
+late with no delay stage. The worst setup path at the stage,
+``g_chain[3].fft_stage_data[80]`` to ``chain_fft_data[106]``, launches
+from such a stage 44 ps late, through 870 ps of bus wire; run r27's
+routing stage recovered a path of this class from -69.3 ps.
 
 Distribution at the top. All eight partition clock pins sit on the partitions'
 south edges, which both rows turn to the central channel, so the pins lie in
@@ -765,7 +841,10 @@ between the centre and the register root until the top's mean register
 arrival reaches the mean arrival at the partition pins plus the partition's
 mean register latency, and the count that comes nearer is kept. The
 partition's latency is written beside its timing views, from the routed
-partition at each corner. Delay stages are then added at each port tree's
+partition at each corner, with the mean at its data-pin registers beside
+it; with boundary clusters (from commit 17f5113) the register tree aims at
+the latter, and its mean leaves out the port trees' and the clusters'
+registers. Delay stages are then added at each port tree's
 root until its latest register reaches the top's mean register arrival,
 keeping the nearer of the last two counts, and the port balance step delays
 each leaf more than 10 ps early by further BUFx4 stages, again keeping the

@@ -324,8 +324,9 @@ foreach side $checks {
 }
 
 # Measure the clock skew between the registers at both ends of each boundary path
-# The specification allows 110 ps across the boundary at SS; the figure is
-# printed here and tracked in signoff/pending, not judged by this script.
+# The specification allows 110 ps across the boundary with the derates
+# counted on top of it, so this figure, which holds them, is printed only;
+# the skew without derates below is judged.
 set skew_budget 110.0
 foreach side $checks {
   set check [dict get {max setup min hold} $side]
@@ -493,6 +494,10 @@ if { [info exists early_key] } {
   puts [format "  %8.1f ps  %s" $worst_early $early_key]
 }
 lappend figures [format "boundary skew without derates %.1f to %.1f ps" $worst_early $worst_late]
+if { $over > 0 } {
+  lappend violations [format "clock skew across a partition boundary without derates over %.0f ps on %d register paths (%.1f to %.1f ps)" \
+    $skew_budget $over $worst_early $worst_late]
+}
 
 # Give the verdict of the session
 if { $stage eq "placed" } {
