@@ -716,7 +716,7 @@ Flat timing prints the boundary skew in two forms: OpenSTA's ``clk_skew``
 of each register path, which holds the late and early derates less the
 common path, and the clock uncertainty; and, from commit 91c1548, the skew
 with every derate at 1, the figure that the 110 ps is for. From commit
-(this change) flat timing fails a session in which any register path
+aa9203e flat timing fails a session in which any register path
 across the boundary has more than 110 ps of skew without derates; on run
 r27's databases it fails ``func`` at SS with 602 paths over. On run r22's
 databases the second is up to 185.2 ps at SS (948 of 2,711 register paths
