@@ -333,3 +333,110 @@ which had already built both, and before any routed run of them.
        tracks; ``check_floorplan`` passes on the placed die (channels at
        most 12 um, keep-out free).
      - ``check_floorplan``
+
+Boundary cluster review
+-----------------------
+
+The boundary clusters (specification, "Clock distribution") change the
+top's clock architecture again, so the plan was reviewed on the same terms,
+by a reader who had no part in it and was given the requirements and the
+"Clock distribution" section only. The review read the first version of the
+plan (commit f29f05f, feeds laid on a straight line from the column's
+branch to each cluster), after probe p24 had built it at the clock-tree
+stage and while the first start of run r28 was running. BC-6 matched what
+that start showed, and commit 17f5113 replaced the feeds before the run was
+started again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BC-1
+     - The 92 registers that meet more than one column stay with the tree
+       builder, whose leaves spread over about 160 ps at SS. If they carry
+       the broadcasts to the partitions, a boundary path ends up to about
+       105 ps from the cluster target.
+     - high
+     - No change. All 92 are in the second ring: no register of the first
+       ring meets two columns, since every broadcast reaches the partitions
+       through a register of its column. No path across the boundary ends
+       on them, and their paths into the clusters are timed by the top's
+       sign-off.
+     - flat timing boundary skew; top sign-off setup and hold
+   * - BC-2
+     - The root count settles within half a BUFx4 stage (about 15 ps at SS,
+       not the budget's 10 ps), and the leaf balance only delays early
+       leaves, so late leaves stay late. In p24 the latest registers were
+       40 to 57 ps after their target.
+     - medium
+     - Not built: no finer trim cell and no recount after the leaf balance.
+       The 110 ps is judged on the routed figure that flat timing prints.
+     - flat timing boundary skew at SS with derates at 1
+   * - BC-3
+     - Every cluster figure comes from estimated wires at the clock-tree
+       stage, and nothing rebalances the clusters after routing.
+     - high
+     - Not built: no clock ECO on the routed database. The routed and
+       extracted figures are read from flat timing and the top's sign-off.
+     - flat timing at SS and FF; top sign-off
+   * - BC-4
+     - If the delay stages were counted on late, derated arrivals, the
+       clusters would settle about 44 ps early against L_port, which is
+       counted midway between early and late.
+     - medium
+     - Already so: every count reads the arrival midway between early and
+       late, which equals the arrival with the derates at 1. The plan now
+       says so.
+     - documents; flat timing boundary skew
+   * - BC-5
+     - The clusters are counted at SS only, and the register tree at FF, so
+       each cluster's mix of feed buffers, delay stages and leaves leaves a
+       different residual at FF. Moving the register tree from L_part to
+       L_port also moves the port trees about 20 ps later.
+     - medium
+     - No change. The FF residual is read from flat timing, and the port
+       budgets from the top's sign-off (port skew, setup and hold at the
+       ports).
+     - flat timing at FF; top sign-off port skew
+   * - BC-6
+     - Each cluster had its own feed from one point of the central channel,
+       laid on a straight line that can cross a partition, with no buffer
+       site there, and every feed's first buffer loaded the column's branch.
+     - medium
+     - Built in commit 17f5113: one BUFx12f at the end of each column's
+       branch drives a single feed tree to the column's clusters, laid on
+       the shortest paths round the partitions and buffered at least every
+       60 um, so each branch keeps three loads.
+     - top sign-off clock slew; router violations
+   * - BC-7
+     - The clusters hold only ungated registers, which toggle their clocks
+       every cycle, and the feed and delay buffers add clock power and
+       static drop.
+     - medium
+     - No change. Of the 2,112 registers found, 8 sit behind a clock gate
+       or on a port tree, all in the second ring. The feed and delay
+       buffers are in the top's sign-off power and static drop.
+     - top sign-off power and static drop
+   * - BC-8
+     - Scan chains pass between clusters, the tree builder's registers and
+       the partitions' scan pins, so shift hold rests on hold buffers.
+     - medium
+     - No change. Hold is repaired in shift mode at 10 ns after the tree,
+       as before, and the scan flush runs every chain through the final
+       netlists.
+     - top sign-off hold in shift mode; scan flush
+   * - BC-9
+     - The upper-net move and the crossing repair could hang a sink of the
+       tree builder on a cluster leaf, or the reverse, and repair could
+       resize the cluster buffers.
+     - low
+     - No change. The crossing repair runs before the clusters are built,
+       and the upper-net move acts only on nets that drive both buffers and
+       registers, which no cluster net does. The feed buffers are marked
+       like the trunk's; the cluster trees, like the port trees, are not.
+     - top sign-off clock slew and skew
