@@ -375,14 +375,19 @@ started again.
        40 to 57 ps after their target.
      - medium
      - Not built: no finer trim cell and no recount after the leaf balance.
-       The 110 ps is judged on the routed figure that flat timing prints.
+       The 110 ps is judged on the routed figure that flat timing prints,
+       which run r28 met with 56.7 ps at SS.
      - flat timing boundary skew at SS with derates at 1
    * - BC-3
      - Every cluster figure comes from estimated wires at the clock-tree
        stage, and nothing rebalances the clusters after routing.
      - high
-     - Not built: no clock ECO on the routed database. The routed and
-       extracted figures are read from flat timing and the top's sign-off.
+     - Not built: no clock ECO on the routed database. Run r28 bore it
+       out: routed, the clusters stayed within about 15 ps of their target
+       on average, but the register tree came out 35 ps early at FF and
+       55 ps early at SS against them, and sign-off failed hold by 18.6 ps
+       on one path between the two. The clusters are off until this is
+       answered.
      - flat timing at SS and FF; top sign-off
    * - BC-4
      - If the delay stages were counted on late, derated arrivals, the

@@ -132,8 +132,9 @@ see the same number of stages and the same wire. Each partition's registers
 see their clock, on average, 442.1 ps after the partition pin at SS, 317.0
 ps at TT and 246.3 ps at FF (routed partition of runs r26 and r27; the
 release's, runs r13 to r22, had 466.5, 333.4 and 257.8 ps; the partition's
-views carry this as ``max_clock_tree_path``). Its port registers see the
-clock later than that mean, by 63 ps at SS in r27 (probe p23). The top's own registers are
+views carry this as ``max_clock_tree_path``). Its registers at the data
+pins see the clock 20.9 ps later than that mean at SS and 18.3 ps later at
+FF (463.0 and 264.6 ps, run r27's partition). The top's own registers are
 delayed to match the partitions' registers, so the insertion delay that you
 see from the ``core_clk`` pin is that of the partitions' registers. The top's
 timing views carry it as a number, and you balance the parent's clock to

@@ -693,9 +693,10 @@ partition pin to its registers, mean   L_part       the partition's tree (its vi
 partition pin to its registers at its  L_port       the partition's tree (written
 data pins, mean                                     beside its views)
 port to the top's registers, mean      T_pin +      the register tree and its delay
-                                       L_port       stages
+                                       L_part       stages (L_port with boundary
+                                                    clusters)
 port to the top's registers at the     T_pin +      the boundary clusters and their
-partition pins, each cluster's mean    L_port       delay stages
+partition pins, each cluster's mean    L_port       delay stages, where they are on
 =====================================  ===========  ===================================
 
 The skew allowed across the boundary is the sum of what each side allows at
@@ -733,8 +734,9 @@ count their latency, the 189 registers at the data pins average 463.0 ps
 at SS and 264.6 ps at FF behind the pin, against 442.1 and 246.3 ps for all
 registers (run r27's partition, probe p24): 20.9 and 18.3 ps later.
 
-Boundary clusters. From commit 17f5113 the top's registers at the
-partition pins leave the tree builder. Before the tree builder runs, the
+Boundary clusters. From commit 17f5113 the flow can take the top's
+registers at the partition pins off the tree builder (``boundary_trees``,
+off at present, see below). Before the tree builder runs, the
 flow finds, for each column of partitions (the two partitions whose clock
 pins share a branch of the trunk), the top's registers that a data pin of
 those partitions meets through combinational cells (the launching
@@ -760,9 +762,9 @@ a round at a time until each cluster's mean arrival at SS reaches the mean
 arrival at its column's two partition pins plus L_port, each keeping the
 nearer of its last two counts. Arrivals are counted midway between early
 and late, which is the arrival with the derates at 1. The port balance
-step then delays each leaf of a cluster that is more than 10 ps early. The
-register tree's delay stages now aim at L_port at FF as well, and its mean
-leaves out the port trees' and the clusters' registers.
+step then delays each leaf of a cluster that is more than 10 ps early. With
+the clusters, the register tree's delay stages aim at L_port at FF as well,
+and its mean leaves out the port trees' and the clusters' registers.
 
 Probe p24 built this at the clock-tree stage on run r27's placement, with
 estimated wires, in four versions:
@@ -784,8 +786,8 @@ One tree a column failed because its root stood at the column's centroid
 and the registers lie up to 500 um apart. The straight feeds crossed
 partitions, whose buffers the legalizer moved off their line, and twenty
 feeds starting at one point were legalized along 264 um of the central
-channel on the column's branch, so that version was stopped before
-routing (first start of run r28). With the channel feed tree the clusters'
+channel on the column's branch, so that version was stopped early in the
+route stage (first start of run r28). With the channel feed tree the clusters'
 means came within 15.5 ps of their targets of 861.3 to 863.8 ps at SS (a
 BUFx4 stage is about 30 ps there). The latest registers are the second
 ring's FFT bus stages on the die's north and south edges, up to 500 um
@@ -794,6 +796,23 @@ late with no delay stage. The worst setup path at the stage,
 ``g_chain[3].fft_stage_data[80]`` to ``chain_fft_data[106]``, launches
 from such a stage 44 ps late, through 870 ps of bus wire; run r27's
 routing stage recovered a path of this class from -69.3 ps.
+
+Run r28 built the top with the clusters (commit 17f5113) and met the
+budget: flat timing read the boundary skew without derates at 56.7 ps at SS
+and 49.4 ps at FF, no register path over 110 ps (r27: 160.0 and 92.0 ps).
+The top failed sign-off on two endpoints and three slew pins, and the
+causes lie in the clusters. Two clusters of one column share their clock
+only down to the column's branch, so each carries about 470 ps of its own
+feed, delay stages and tree, and 5% of OCV on both takes about 45 ps from
+every path between them (setup -21.1 ps on the FFT bus between a bus stage
+on the north edge and a register at the partition pins). The register
+tree, delayed at FF on estimated wires, came out 35 ps early at FF and
+55 ps early at SS against the clusters once routed (hold -18.6 ps on a
+scan input). The clusters are therefore off (``boundary_trees 0``) and the
+top is built with r27's clock; the skew stays open. A next version would
+put most of each column's delay ahead of its feed tree, where the clusters
+share it, and count the register tree's delay at SS
+(``runs/r28_boundary_clusters.rst``).
 
 Distribution at the top. All eight partition clock pins sit on the partitions'
 south edges, which both rows turn to the central channel, so the pins lie in

@@ -85,6 +85,12 @@ r27    pnc_top     global rt.  +1.3    0         +15.2     0         n/a       n
 r27    pnc_top     sign-off    -1.4    -1.4      +5.7      0         n/a       n/a       first ECO (5 ps margin): SIGNOFF FAIL on 1 setup endpoint; stopped
 r27    pnc_top     sign-off    +18.0   0         +5.8      0         0         3,790     ECO 43049af (15 ps margin): SIGNOFF PASS, 29 passed; IR 1.41%
 r27    pnc_top     release     +18.0   0         +5.8      0         0         3,790     signoff run --release at dd12e29: SIGNOFF PASS, 30 passed
+p24    pnc_top     clock tree  -52.5   -80.3     +15.0     n/a       n/a       n/a       boundary clusters on r27's placement; r27 -69.3 ps; 2,446 hold buffers
+r28    pnc_top     clock tree  -52.5   -80.3     +15.0     n/a       n/a       n/a       17f5113: 2,012 registers in 62 clusters, equal to p24
+r28    pnc_top     global rt.  -24.2   -24.2     +15.2     0         n/a       n/a       after repair; 38.4 GB peak; 0 router violations
+r28    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7,769     SIGNOFF PASS, equals r27
+r28    pnc_top     sign-off    -21.1   -21.1     -18.6     0         0         3,913     SIGNOFF FAIL (slack, electrical); boundary skew 56.7 ps at SS
+p25    pnc_chain   global rt.  +1.8    0         +5.0      0         n/a       7,570     hold margin 5 ps, no dummy loads: 56.1% utilization; DRT killed (memory)
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -99,9 +105,10 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r19_top_route_slew.rst`` (with probes p13 and p14), ``r20_clean_signoff.rst`` (with probes p16 to p18),
 ``r22_release.rst`` (with probe p19 and run r23),
 ``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21),
-``r27_clean_signoff.rst`` (run r27, with probes p22 and p23);
+``r27_clean_signoff.rst`` (run r27, with probes p22 and p23),
+``r28_boundary_clusters.rst`` (run r28, with probes p24 and p25);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_chain_r26_route.png`` and ``pnc_chain_r26_cells.png`` (r26), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), ``pnc_top_r28_cells.png`` (r28, final database, boundary clusters), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.

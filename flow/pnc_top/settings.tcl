@@ -96,11 +96,13 @@ set clock_port_groups {
 set clock_port_leaf_size 16
 set clock_port_buffer BUFx12f_ASAP7_75t_R
 set clock_port_leaf_buffer BUFx8_ASAP7_75t_R
-# The top's registers at the partitions' pins on a tree for each column of
-# partitions, fed from the column's branch of the trunk and delayed at SS to
-# the partitions' data-pin registers (run r27: 160.0 ps of clock skew across
-# the boundary at SS, against 110 ps)
-set boundary_trees 1
+# The top's registers at the partitions' pins can hang on clusters of their
+# own, fed from their column's branch of the trunk and delayed at SS to the
+# partitions' data-pin registers. Off: run r28 built them and failed
+# sign-off (setup -21.1 ps on the FFT bus between two clusters, hold
+# -18.6 ps on a scan path, three slew pins), and its ECO left 187 router
+# violations in the central channel
+set boundary_trees 0
 set boundary_delay_corner SS
 # Each column's registers in clusters of at most 50 um, each with its own
 # feed and delay (probe p24: one tree a column spread them over 235 ps)

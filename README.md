@@ -19,7 +19,8 @@ them, the supply straps over everything. The routed top of run r16 is in
 cell density, the macros and the clock nets of each level (`make pictures`);
 `runs/pnc_chain_r26_cells.png` and `runs/pnc_chain_r26_route.png` (routed, with
 the supply grid) show r26's partition, which r27 rebuilt unchanged, and
-`runs/pnc_top_r27_cells.png` r27's final top.
+`runs/pnc_top_r27_cells.png` r27's final top and `runs/pnc_top_r28_cells.png`
+r28's, with the boundary clusters.
 
 ## Status
 
@@ -63,17 +64,43 @@ script had changed). The figures below are r27's.
   status 2. Clock skew across the partition boundary without derates is
   up to 160.0 ps at SS (602 of 2,683 register paths over the
   specification's 110 ps) and 92.0 ps at FF (none over); pending row
-  `clock_skew`.
+  `clock_skew`. From commit aa9203e flat timing judges that skew, so at
+  HEAD it fails on r27's databases (seen on r27: `func` at SS fails with
+  602 paths over).
+
+**Run r28: the boundary clusters meet the clock skew budget, and the top
+fails sign-off** (`runs/r28_boundary_clusters.rst`). r28 is `make signoff
+RUN=r28 CHAIN_CORES=8 TOP_CORES=10 SIGNOFF_CORES=10` on a clean clone of
+commit 17f5113 with a copy of r27's build area: the partition's abstract
+stage and the whole top ran again. The top's registers at the partition
+pins hung on clusters fed from their column's branch of the trunk
+(specification, "Clock distribution"). Flat timing reads the boundary skew
+without derates at 56.7 ps at SS and 49.4 ps at FF, no path over 110 ps.
+The top's sign-off failed: setup -21.1 ps on one FFT bus endpoint between
+two clusters, hold -18.6 ps on one scan input, and three pins over the
+slew limit (405.6 ps); 27 other checks passed, and the partition passed as
+in r27. The ECO's router left 187 violations in the central channel. HEAD
+therefore keeps r27's clock (`boundary_trees 0` in
+`flow/pnc_top/settings.tcl`); with it the top's clock-tree stage gives
+r27's database byte for byte (probe p24), the later stages' scripts are
+r27's, and the whole top has not been rerun at HEAD. Probe p25 (same
+record) rebuilt the partition with a 5 ps hold margin and no clock-tree
+dummy loads and reached 56.1% utilization at global routing, still over
+56%.
 
 Open, each a row of `signoff/pending` with its figure: `partition_cells`
 (51,959 cells from synthesis against the plan's 24,000), `partition_utilization`
-(57.0% against 54% +-2) and `clock_skew` (160.0 ps at SS against 110 ps).
-Closed in r27: the four-state runs of both final netlists.
+(57.0% against 54% +-2; attempt 1, probe p25) and `clock_skew` (160.0 ps
+at SS against 110 ps in r27; attempt 1, run r28, met the skew and failed
+sign-off). Closed in r27: the four-state runs of both final netlists.
 
 `runs/signoff.csv` holds r27's figures of both levels, written by its
-sign-off runs with `--record`. Since r27 the repository has changed in
-documents only. The tag `v1.0` (below) stays on the release of r22, whose
-partition netlist fails the four-state run.
+sign-off runs with `--record`; r28's sign-off runs wrote theirs in r28's
+clone, and the record quotes them. Since r27 the flow has changed by the
+boundary clusters (off), the partition's data-pin latency beside its views
+(new files, views unchanged), the port balance step written as a procedure
+(same result) and flat timing's skew verdict. The tag `v1.0` (below) stays
+on the release of r22, whose partition netlist fails the four-state run.
 
 **Release 1.0: both levels are SIGNOFF PASS** in run r22
 (`runs/r22_release.rst`), and both pass the release bars (`signoff run
@@ -225,16 +252,17 @@ Known weaknesses, besides the pending items:
   r20's top through global routing, instance for instance, and was stopped
   in detailed routing.
 - Clock skew across the partition boundary is over the specification's
-  110 ps at SS (pending row `clock_skew`). Flat timing's first figure,
-  OpenSTA's `clk_skew`, holds the derates and the uncertainty; from commit
-  91c1548 it also prints the skew without derates, the figure the budget
-  is for (r22: up to 185.2 ps at SS, 99.4 ps at FF). Probe p23 found the
-  cause: the partition's port registers see the clock 63 to 73 ps after the
-  partition's mean register arrival, to which the top balances its own,
-  and the top's registers at the partition ports spread over about 160 ps.
-  The fix, a port-register latency in the views and the top's port
-  registers balanced to it, needs the top rebuilt from its clock tree and
-  has not been built.
+  110 ps at SS at HEAD (pending row `clock_skew`), and flat timing fails on
+  it. Flat timing's first figure, OpenSTA's `clk_skew`, holds the derates
+  and the uncertainty and is printed only; the skew without derates, the
+  figure the budget is for, is judged from commit aa9203e. Probe p24
+  corrected p23's reading of the cause: the partition's data-pin registers
+  see the clock 20.9 ps (not 63 to 73 ps) after its mean register at SS,
+  and the top's registers at the partition pins spread over about 160 ps
+  on the tree builder's leaves. Run r28's boundary clusters met the budget
+  and failed sign-off on paths between clusters (OCV on about 470 ps of
+  uncommon clock path each) and between clusters and the register tree
+  (35 to 55 ps apart after routing); they are built and off.
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
@@ -257,7 +285,7 @@ Known weaknesses, besides the pending items:
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
 | top setup and hold, routed, extracted | met | setup +18.0 ps at SS in `func`, +452.3 ps in shift; hold +5.8 ps at FF, +12.4 ps at TT (release r22: +3.0 ps, +4.6 ps; r27's first ECO: setup -1.4 ps) | r27 |
 | flat timing across the hierarchy, SS and FF, both modes | met | setup +18.0 ps, hold +5.8 ps; across the partition boundary +147.9 ps setup, +9.9 ps hold (release r22: +3.0, +4.6; boundary +47.8, +14.3) | r27, commit 43049af |
-| clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 160.0 ps at SS, 602 of 2,683 register paths over; 92.0 ps at FF, none over; pending | r27, commit 43049af (release r22: 185.2 ps at SS) |
+| clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 160.0 ps at SS, 602 of 2,683 register paths over; 92.0 ps at FF, none over; pending. Met with the boundary clusters (56.7 ps at SS, 49.4 ps at FF; r28, commit 17f5113), whose top failed sign-off | r27, commit 43049af (release r22: 185.2 ps at SS) |
 | top slew at SS | at most 320 ps | no pin over, worst 290.1 ps (release r22: 299.9 ps; r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r27 |
 | top clock slew at TT, port skew | 60 ps, 50 ps | 46.8 ps, 46.8 ps (release r22: 40.6 ps, 35.4 ps) | r27 |
 | top static IR drop | at most 2.5% (its share of 3%) | 1.41% (estimate, typical SRAM model; release r22: 1.50%) | r27 |
