@@ -158,6 +158,20 @@ tree's delay at SS as the clusters' is, or on global-route parasitics; and
 rerun the ECO's router on the central channel's violations or leave the
 clusters more room there.
 
+Probe p26: a second ECO round on r28's top
+------------------------------------------
+
+Probe p26 ran the ECO script a second time on r28's ECO'd database (a
+copy of the script, loading ``5_2_eco`` with its own extraction, setup
+margin 25 ps, hold margin 10 ps). Its extraction read -21.09 ps of setup
+and -18.55 ps of hold, the sign-off's figures to the hundredth. Setup
+repair brought the worst endpoint, ``chain_fft_data[118]``, to +12.0 ps by
+resizing (short of its 25 ps margin, 21 cells resized in all) and then
+stopped on OpenROAD's RSZ-0074 (the global routes of net
+``_04683_``, from ``u_central_reset.data_out_reg/QN``, reached 1 of its 2
+pins), also after a full global route ahead of the incremental one. Nothing
+was saved; the probe is not in the repository.
+
 Probe p25: the partition's utilization
 --------------------------------------
 
