@@ -281,10 +281,10 @@ Known weaknesses, besides the pending items:
 | partition static IR drop, every SRAM at 3 mW | at most 0.5% (its share of 3%) | 0.26% (release: 0.20%; estimates, typical SRAM model) | r26, r27 (release: r07) |
 | partition clock slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, 45.0 ps (release: 46.6 ps, 49.7 ps) | r26, r27 (release: r07) |
 | partition cells | 24,000 planned | 51,959 from synthesis, 48,696 logic cells, 56,196 placed (release: 47,901, 43,649, 50,065), `LEAK_TAPS` = 1; pending | r26, r27 (release: r07) |
-| partition utilization | 54% +-2 | not met: 57.0% (release: 55.0%); pending | r26, r27 (release: r07) |
+| partition utilization | 54% +-2 | not met: 57.0% (release: 55.0%); pending. Probe p25 (not in the repository): 56.1% at global routing with a 5 ps hold margin and no dummy loads | r26, r27, r28 (release: r07) |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
 | top setup and hold, routed, extracted | met | setup +18.0 ps at SS in `func`, +452.3 ps in shift; hold +5.8 ps at FF, +12.4 ps at TT (release r22: +3.0 ps, +4.6 ps; r27's first ECO: setup -1.4 ps) | r27 |
-| flat timing across the hierarchy, SS and FF, both modes | met | setup +18.0 ps, hold +5.8 ps; across the partition boundary +147.9 ps setup, +9.9 ps hold (release r22: +3.0, +4.6; boundary +47.8, +14.3) | r27, commit 43049af |
+| flat timing across the hierarchy, SS and FF, both modes | met | setup +18.0 ps, hold +5.8 ps; across the partition boundary +147.9 ps setup, +9.9 ps hold (release r22: +3.0, +4.6; boundary +47.8, +14.3); from commit aa9203e the sessions also judge the boundary skew and fail on it (next row) | r27, commit 43049af |
 | clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 160.0 ps at SS, 602 of 2,683 register paths over; 92.0 ps at FF, none over; pending. Met with the boundary clusters (56.7 ps at SS, 49.4 ps at FF; r28, commit 17f5113), whose top failed sign-off | r27, commit 43049af (release r22: 185.2 ps at SS) |
 | top slew at SS | at most 320 ps | no pin over, worst 290.1 ps (release r22: 299.9 ps; r19: 2, 352.9 ps; r18: 27, 494.7 ps) | r27 |
 | top clock slew at TT, port skew | 60 ps, 50 ps | 46.8 ps, 46.8 ps (release r22: 40.6 ps, 35.4 ps) | r27 |
