@@ -168,7 +168,9 @@ Conversion:
 * A[i][i'] = R[l][l'] << (15 - e), with A[i'][i] = conj(A[i][i']) for i < i'.
 * A[i][i] = A[i][i] + 128. The small ridge keeps every pivot positive.
 * by[i] = sat18(RY[l] >> e), bs[i] = sat18(S[l] >> e).
-* t = sat18(T >> (15 + e)), g = sat18(G >> (15 + e)).
+* k = min(14, max(0, 30 + e - b)), where b is the bit length of G. This is the
+  largest shift up to 14 that keeps g below 2^15.
+* t = sat18(T >> (15 + e - k)), g = sat18(G >> (15 + e - k)).
 * For every tap with abs(l) > La, row and column i of A are zero except
   A[i][i] = 32768, and by[i] = bs[i] = 0.
 
@@ -192,8 +194,9 @@ For iteration 1 to the configured count:
    (sat(rnd(estI, 2), 16), sat(rnd(estQ, 2), 16)) as ``phase_est_data``.
 4. It waits for ``phase_common_data``, the combined vector V.
 5. p = phasor(V); m = mag(c0); w = cmul(p, ref); c0 = rmul(w, m).
-6. acc = t; then for i = 0 to N - 1: acc = sub(acc, cmul(conj(bs[i]), c[i])).
-   beta = scale(rmul(acc, rg), sg).
+6. acc = t; then for i = 0 to N - 1: acc = sub(acc, p[i]), where p[i] is
+   cmul(conj(bs[i]), c[i]) with both parts rounded by rnd(v, 15 - k) instead
+   of rnd(v, 15). beta = scale(rmul(acc, rg), sg).
 
 Taps. After the last iteration:
 
@@ -207,6 +210,10 @@ The taps carry a factor 1/8 so that w[L] stays in range down to abs(c0) = 1/32.
 Forming c[i] / c0 first keeps the precision of the small leakage taps.
 Inactive taps give c[i] = 0 and so w[i] = 0. The fit needs 1/32 < abs(c0) < 2,
 that is pilots received between about 3% and 140% of full scale per part.
+T and G grow with the square of the pilot level, so the shift k keeps t, g and
+the image terms of step 6 at the precision that the observations carry. With
+pilots at 3% of full scale and no image in the input, beta leaves an image
+below -30 dBc in the output.
 
 Compensation
 ------------

@@ -93,13 +93,18 @@ def target_vector(bins, cfg, leak_taps, codes, ref, sym_ref, target):
     return (target[0] - first[0], target[1] - first[1])
 
 
+def gain_sum(bins, positions):
+    """G of the estimator: both bins of every observation position, squared."""
+    return sum(bins[k][0] ** 2 + bins[k][1] ** 2 + bins[pm.BINS - 1 - k][0] ** 2 + bins[pm.BINS - 1 - k][1] ** 2
+               for k in positions)
+
+
 def edge_bins(bins, cfg, leak_taps, residue, shared=None):
     """Move the first observation position so that T's imaginary part, halved, lands on
     residue modulo t's LSB. The lower bin's Q part and the upper bin's I part are odd
     and, given shared, taken from another symbol of the same chain."""
     positions = pm.observation_positions(cfg, leak_taps)
     e = (4 * len(positions)).bit_length()
-    modulus = 1 << (14 + e)
     j = positions[0]
     rest = sum(bins[k][0] * bins[pm.BINS - 1 - k][1] + bins[k][1] * bins[pm.BINS - 1 - k][0]
                for k in positions[1:])
@@ -108,14 +113,17 @@ def edge_bins(bins, cfg, leak_taps, residue, shared=None):
     b, c = shared if shared is not None else (b | 1, c | 1)
     for step in range(4096):
         a_new = (a + (step // 2 + 1) * (1 if step % 2 else -1)) | 1
+        moved = list(bins)
+        moved[j] = (a_new, b)
+        moved[pm.BINS - 1 - j] = (c, d)
+        shift = pm.image_shift(gain_sum(moved, positions), e)
+        modulus = 1 << (14 + e - shift)
         d_new = (residue - rest - b * c) * pow(a_new, -1, modulus) % modulus
-        if d_new - d > modulus // 2:
-            d_new -= modulus
+        d_new = d + (d_new - d + modulus // 2) % modulus - modulus // 2
         if abs(d_new - d) <= 256 and abs(a_new) < 32768 and abs(d_new) < 32768:
-            bins = list(bins)
-            bins[j] = (a_new, b)
-            bins[pm.BINS - 1 - j] = (c, d_new)
-            return bins, (b, c)
+            moved[pm.BINS - 1 - j] = (c, d_new)
+            if pm.image_shift(gain_sum(moved, positions), e) == shift:
+                return moved, (b, c)
     raise ValueError("no bins near the edge")
 
 
@@ -361,6 +369,15 @@ def chain_cases(root, seed, only):
         SymbolPlan(cfg, seed=0x0C0D, index=1, cpe=degrees(110.0), target=(-200, 6000)),
         SymbolPlan(cfg, seed=0x0C0D, index=2, cpe=degrees(-70.0), target=(200, -6000)),
     ])
+
+    # pilots and QPSK data at 3.6% to 30% of full scale, common phase only, 1 LSB of noise
+    levels = [0.036, 0.040, 0.045, 0.30]
+    cpes = [75.0, -20.0, 160.0, 40.0]
+    cases["chain_low"] = (1, [
+        SymbolPlan(cfg, sym_ref=int(s == 0), seed=0x3C3C, index=s, cpe=degrees(cpes[s]), modulation="qpsk",
+                   channel=dict(gain=1.0, beta=0j, ici={}, noise=math.sqrt(2) / 32768, pilot_level=levels[s],
+                                data_level=levels[s] * math.sqrt(2)))
+        for s in range(4)])
 
     for n, (name, (leak_taps, plans)) in enumerate(cases.items()):
         if only and name not in only:

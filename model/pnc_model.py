@@ -312,6 +312,11 @@ class SolveInput:
     t: tuple
     g: int
     e: int
+    k: int
+
+
+def image_shift(G, e):
+    return min(14, max(0, 30 + e - G.bit_length()))
 
 
 def convert(sums, cfg, leak_taps):
@@ -331,18 +336,21 @@ def convert(sums, cfg, leak_taps):
         A[i][i] = (A[i][i][0] + 128, A[i][i][1])
         A[i][N] = (sat18(sums.RY[i][0] >> e), sat18(sums.RY[i][1] >> e))
         A[i][N + 1] = (sat18(sums.S[i][0] >> e), sat18(sums.S[i][1] >> e))
-    t = (sat18(sums.T[0] >> (15 + e)), sat18(sums.T[1] >> (15 + e)))
-    g = sat18(sums.G >> (15 + e))
+
+    # scale the image fit to the pilot level
+    k = image_shift(sums.G, e)
+    t = (sat18(sums.T[0] >> (15 + e - k)), sat18(sums.T[1] >> (15 + e - k)))
+    g = sat18(sums.G >> (15 + e - k))
 
     # isolate the inactive taps
     for i in range(N):
         if abs(i - L) > cfg.taps:
-            for k in range(N + 2):
-                A[i][k] = (0, 0)
+            for col in range(N + 2):
+                A[i][col] = (0, 0)
             for j in range(N):
                 A[j][i] = (0, 0)
             A[i][i] = (32768, 0)
-    return SolveInput(A, t, g, e)
+    return SolveInput(A, t, g, e, k)
 
 
 def eliminate(A):
@@ -368,10 +376,16 @@ def phase_est_word(c0, ref):
     return (sat(rnd(est[0], 2), 16), sat(rnd(est[1], 2), 16))
 
 
-def image_update(t, bs, c, rg, sg):
+def image_term(b, c, k):
+    real = b[0] * c[0] + b[1] * c[1]
+    imag = b[0] * c[1] - b[1] * c[0]
+    return (sat18(rnd(real, 15 - k)), sat18(rnd(imag, 15 - k)))
+
+
+def image_update(t, bs, c, rg, sg, k):
     acc = t
     for i in range(len(c)):
-        acc = csub(acc, cmul(conj(bs[i]), c[i]))
+        acc = csub(acc, image_term(bs[i], c[i], k))
     return cscale(rmul(acc, rg), sg)
 
 
@@ -470,7 +484,7 @@ def chain_process(bins, cfg, leak_taps, codes, ref, sym_ref, sums=None):
         w = cmul(p, ref)
         c[L] = rmul(w, m)
 
-        beta = image_update(solve.t, bs, c, rg, sg)
+        beta = image_update(solve.t, bs, c, rg, sg, solve.k)
 
     w = taps(c, L)
     out = compensate(bins, beta, w, L)

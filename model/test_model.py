@@ -355,9 +355,11 @@ def check_compensator():
               before > 0.3 and after < 0.02, f"evm before {before:.4f}, after {after:.4f}")
         problems = compensator_problems(symbol.bins, result.beta, result.w, result.out, 1)
         check("compensator matches its float form", not problems, f"{len(problems)} bins differ")
+    # The check allows 2.5 LSB and a good bin can already sit that far off, so only a bin
+    # moved by more than 5 LSB is surely caught.
     corrupted = list(result.out)
-    corrupted[791] = (corrupted[791][0] + 3, corrupted[791][1])
-    expect_caught("output bin off by 3 LSB", compensator_problems(symbol.bins, result.beta, result.w, corrupted, 1))
+    corrupted[791] = (corrupted[791][0] + 6, corrupted[791][1])
+    expect_caught("output bin off by 6 LSB", compensator_problems(symbol.bins, result.beta, result.w, corrupted, 1))
 
     # without the image cancellation the image stays
     plain = pm.compensate(symbol.bins, (0, 0), result.w, 1)
@@ -401,6 +403,50 @@ def check_top():
               f"largest angle {max(abs(a) for a in angles):.3f} deg")
 
 
+def image_left(symbol, out):
+    """Image left in the output, dBc: a least-squares fit of the data bins to the sent
+    symbols and their mirrors."""
+    data = ~symbol.pilot_mask
+    sent = symbol.sent
+    design = np.column_stack([sent, np.conj(sent[::-1])])[data]
+    fit = np.linalg.lstsq(design, ps.bins_to_complex(out)[data], rcond=None)[0]
+    return 20 * math.log10(max(abs(fit[1]) / abs(fit[0]), 1e-9))
+
+
+def low_level_images(leak_taps, level, seed):
+    """Eight aligned chains, pilots and QPSK data at one level per part, common phase
+    only, 1 LSB of noise per part; the worst image left."""
+    cfg = pm.Config(**({} if leak_taps == 1 else dict(taps=2, cluster_len=5, cluster_count=24,
+                                                      cluster_spacing=32)))
+    rng = np.random.default_rng(seed)
+    codes = pm.pilot_codes(0x1234, seed % 1120, cfg)
+    symbols = []
+    for _ in range(8):
+        channel = ps.Channel(cpe=rng.uniform(-math.pi, math.pi), gain=1.0, beta=0j, ici={},
+                             noise=math.sqrt(2) / 32768, pilot_level=level, data_level=level * math.sqrt(2),
+                             modulation="qpsk")
+        symbols.append(ps.make_symbol(rng, cfg, codes, channel))
+    results, _ = pm.top_model([s.bins for s in symbols], cfg, leak_taps, codes, [pm.REF_RESET] * 8, 1, 0xFF)
+    return max(image_left(s, r.out) for s, r in zip(symbols, results))
+
+
+def check_low_level():
+    print("image fit at low pilot levels, no image in the input", flush=True)
+    for leak_taps, level in ((1, 0.030), (1, 0.036), (1, 0.040), (1, 0.045), (1, 0.30), (2, 0.030), (2, 0.040)):
+        worst = low_level_images(leak_taps, level, 61 + int(level * 1000))
+        check(f"L {leak_taps}, pilots at {100 * level:4.1f}% of full scale: image left below -30 dBc",
+              worst < -30.0, f"worst of 8 chains {worst:.1f} dBc")
+
+    # the fixed shift of t, g and the image terms must fail the same bound
+    scaled = pm.image_shift
+    pm.image_shift = lambda G, e: 0
+    try:
+        worst = low_level_images(1, 0.036, 61 + 36)
+    finally:
+        pm.image_shift = scaled
+    check("negative: image fit without the shift k is caught", worst >= -30.0, f"worst {worst:.1f} dBc")
+
+
 def check_reference():
     print("reference symbol after a reset", flush=True)
     cfg = pm.Config()
@@ -422,6 +468,7 @@ def main():
     check_estimator()
     check_compensator()
     check_top()
+    check_low_level()
     check_reference()
     if failures:
         print(f"{len(failures)} checks failed: {', '.join(failures)}")

@@ -5,6 +5,7 @@ module pnc_seq_mult (
     input  wire        start,
     input  wire        negate,
     input  wire        bias,
+    input  wire [3:0]  bias_shift,
     input  wire [17:0] x_in,
     input  wire [17:0] y_in,
     output reg  [35:0] product
@@ -60,7 +61,7 @@ module pnc_seq_mult (
         end else if (start) begin
             multiplicand <= {{2{x_in[17]}}, x_in};
             shifter <= {{2{y_in[17]}}, y_in};
-            partial <= bias ? 22'd16384 : 22'd0;
+            partial <= bias ? (22'd16384 >> bias_shift) : 22'd0;
             carry <= 1'b0;
             negate_q <= negate;
             active <= 1'b1;

@@ -14,7 +14,7 @@ module pnc_solve #(
     input  wire [((2*LEAK_TAPS+1)*(2*LEAK_TAPS+2)/2)*24-1:0] sum_r,
     input  wire [(2*LEAK_TAPS+1)*54-1:0]         sum_ry,
     input  wire [(2*LEAK_TAPS+1)*54-1:0]         sum_s,
-    // Bits of T and G below 2^15 never reach t and g
+    // Bit 0 of T and G never reaches t and g
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [83:0]                           sum_t,
     input  wire [41:0]                           sum_g,
@@ -222,6 +222,7 @@ module pnc_solve #(
     reg         prechain;
     reg         first_round;
     reg  [3:0]  exponent;
+    reg  [3:0]  image_shift;
     reg  [3:0]  timer;
     reg  [1:0]  pending_a;
     reg  [1:0]  pending_b;
@@ -1020,6 +1021,10 @@ module pnc_solve #(
     // Matrix cell that lane 3 subtracts from
     wire [5:0]  issue_operand_cell = {3'd0, lane_tag[3*TAG+4 +: 3]} * ROW_CELLS + {3'd0, lane_tag[3*TAG+1 +: 3]};
 
+    // Image terms of step 6, rounded at 2^(15 - k)
+    wire        image_lane_a = (lane_tag[7 +: 4] == D_P6);
+    wire        image_lane_b = (lane_tag[3*TAG+7 +: 4] == D_P6);
+
     // Multipliers
     wire [35:0] product0;
     wire [35:0] product1;
@@ -1032,6 +1037,7 @@ module pnc_solve #(
         .start(issue && slot_on[0]),
         .negate(slot_neg[0]),
         .bias(slot_bias[0]),
+        .bias_shift(image_lane_a ? image_shift : 4'd0),
         .x_in(x0),
         .y_in(y0),
         .product(product0)
@@ -1043,6 +1049,7 @@ module pnc_solve #(
         .start(issue && slot_on[1]),
         .negate(slot_neg[1]),
         .bias(slot_bias[1]),
+        .bias_shift(image_lane_a ? image_shift : 4'd0),
         .x_in(x1),
         .y_in(y1),
         .product(product1)
@@ -1054,6 +1061,7 @@ module pnc_solve #(
         .start(issue && slot_on[2]),
         .negate(slot_neg[2]),
         .bias(slot_bias[2]),
+        .bias_shift(image_lane_b ? image_shift : 4'd0),
         .x_in(x2),
         .y_in(y2),
         .product(product2)
@@ -1065,6 +1073,7 @@ module pnc_solve #(
         .start(issue && slot_on[3]),
         .negate(slot_neg[3]),
         .bias(slot_bias[3]),
+        .bias_shift(image_lane_b ? image_shift : 4'd0),
         .x_in(x3),
         .y_in(y3),
         .product(product3)
@@ -1081,6 +1090,8 @@ module pnc_solve #(
         .issue_op(lane_op),
         .issue_constant(lane_constant),
         .issue_shift(lane_shift),
+        .issue_image({image_lane_b, image_lane_a}),
+        .image_shift(image_shift),
         .issue_tag(lane_tag),
         .issue_operand_cell(issue_operand_cell),
         .product0(product0),
@@ -1214,6 +1225,14 @@ module pnc_solve #(
     wire [53:0] s_entry = sum_s[s_row*54 +: 54];
     reg  [27:0] rhs_in_i;
     reg  [27:0] rhs_in_q;
+
+    // Take T and G down by 15 - k; the choice of k leaves them below 2^(15 + e)
+    wire [3:0]  image_right = 4'd15 - image_shift;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [41:0] scaled_t_i = $signed(sum_t[83:42]) >>> image_right;
+    wire [41:0] scaled_t_q = $signed(sum_t[41:0]) >>> image_right;
+    wire [41:0] scaled_g = sum_g >> image_right;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [2:0]  rhs_in_row;
     reg  [2:0]  rhs_in_col;
     reg         rhs_in_matrix;
@@ -1237,10 +1256,10 @@ module pnc_solve #(
             rhs_in_col = S_COL;
             rhs_in_matrix = 1'b1;
         end else if (conv_step == T_STEP) begin
-            rhs_in_i = {sum_t[83], sum_t[83:57]};
-            rhs_in_q = {sum_t[41], sum_t[41:15]};
+            rhs_in_i = scaled_t_i[27:0];
+            rhs_in_q = scaled_t_q[27:0];
         end else begin
-            rhs_in_i = {1'b0, sum_g[41:15]};
+            rhs_in_i = scaled_g[27:0];
         end
     end
 
@@ -1341,6 +1360,18 @@ module pnc_solve #(
             if (sum_d[lb])
                 length = lb[3:0] + 4'd1;
     end
+
+    // Bit length of G, and the image shift k that keeps g below 2^15
+    reg  [5:0]  gain_length;
+    integer     gb;
+    always @* begin
+        gain_length = 6'd0;
+        for (gb = 0; gb < 42; gb = gb + 1)
+            if (sum_g[gb])
+                gain_length = gb[5:0] + 6'd1;
+    end
+    wire [7:0]  image_room = 8'd30 + {4'd0, length} - {2'd0, gain_length};
+    wire [3:0]  image_start = image_room[7] ? 4'd0 : ((image_room > 8'd14) ? 4'd14 : image_room[3:0]);
 
     // Matrix bank with its right-hand sides
     genvar ge;
@@ -1655,6 +1686,7 @@ module pnc_solve #(
             prechain <= 1'b0;
             first_round <= 1'b0;
             exponent <= 4'd0;
+            image_shift <= 4'd0;
             gain_recip <= 18'd0;
             gain_shift <= 5'd0;
             done <= 1'b0;
@@ -1664,6 +1696,7 @@ module pnc_solve #(
                 ST_IDLE: begin
                     if (start) begin
                         exponent <= length;
+                        image_shift <= image_start;
                         conv_step <= 5'd0;
                         pair_row <= 3'd0;
                         pair_col <= 3'd0;

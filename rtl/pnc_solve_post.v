@@ -10,6 +10,8 @@ module pnc_solve_post #(
     input  wire [11:0]    issue_op,
     input  wire [11:0]    issue_constant,
     input  wire [9:0]     issue_shift,
+    input  wire [1:0]     issue_image,
+    input  wire [3:0]     image_shift,
     input  wire [4*TAG-1:0] issue_tag,
     input  wire [5:0]     issue_operand_cell,
     input  wire [35:0]    product0,
@@ -32,6 +34,7 @@ module pnc_solve_post #(
     reg  [11:0]      wait_op;
     reg  [11:0]      wait_constant;
     reg  [9:0]       wait_shift;
+    reg  [1:0]       wait_image;
     reg  [4*TAG-1:0] wait_tag;
     reg  [5:0]       wait_operand_cell;
 
@@ -40,6 +43,7 @@ module pnc_solve_post #(
     reg  [11:0]      op;
     reg  [11:0]      constant;
     reg  [9:0]       shift;
+    reg  [1:0]       image;
     reg              go;
     reg              pair_go;
     reg  [17:0]      operand_a_q;
@@ -66,6 +70,19 @@ module pnc_solve_post #(
         end
     endfunction
 
+    // Clamp a shifted pair sum to the width of the lane input
+    function [21:0] wide_clamp;
+        input [36:0] v;
+        begin
+            if (v[36:21] == {16{v[36]}})
+                wide_clamp = v[21:0];
+            else if (v[36])
+                wide_clamp = 22'h200000;
+            else
+                wide_clamp = 22'h1fffff;
+        end
+    endfunction
+
     // Hold the issued round until its products are ready
     always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -75,6 +92,7 @@ module pnc_solve_post #(
             wait_op <= 12'd0;
             wait_constant <= 12'd0;
             wait_shift <= 10'd0;
+            wait_image <= 2'd0;
             wait_tag <= {4*TAG{1'b0}};
             wait_operand_cell <= 6'd0;
         end else if (issue) begin
@@ -84,6 +102,7 @@ module pnc_solve_post #(
             wait_op <= issue_op;
             wait_constant <= issue_constant;
             wait_shift <= issue_shift;
+            wait_image <= issue_image;
             wait_tag <= issue_tag;
             wait_operand_cell <= issue_operand_cell;
         end else if (flight != 4'd0) begin
@@ -99,6 +118,7 @@ module pnc_solve_post #(
             op <= 12'd0;
             constant <= 12'd0;
             shift <= 10'd0;
+            image <= 2'd0;
             tag <= {4*TAG{1'b0}};
             operand_cell <= 6'd0;
             go <= 1'b0;
@@ -110,6 +130,7 @@ module pnc_solve_post #(
                 op <= wait_op;
                 constant <= wait_constant;
                 shift <= wait_shift;
+                image <= wait_image;
                 tag <= wait_tag;
                 operand_cell <= wait_operand_cell;
             end
@@ -125,6 +146,15 @@ module pnc_solve_post #(
     wire [21:0] upper1 = {product1[35], product1[35:15]};
     wire [21:0] upper2 = {product2[35], product2[35:15]};
     wire [21:0] upper3 = {product3[35], product3[35:15]};
+
+    // Round the image terms at 2^(15 - k), the multipliers having added half of that
+    wire [36:0] full_a = {product0[35], product0} + {product1[35], product1};
+    wire [36:0] full_b = {product2[35], product2} + {product3[35], product3};
+    wire [3:0]  image_right = 4'd15 - image_shift;
+    wire [36:0] image_full_a = $signed(full_a) >>> image_right;
+    wire [36:0] image_full_b = $signed(full_b) >>> image_right;
+    wire [21:0] image_a = wide_clamp(image_full_a);
+    wire [21:0] image_b = wide_clamp(image_full_b);
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -142,10 +172,10 @@ module pnc_solve_post #(
             if (go) begin
                 operand_a_q <= operand_a;
                 operand_b_q <= operand_b;
-                carry_a <= low_a[15];
-                carry_b <= low_b[15];
-                high_a <= upper0 + upper1;
-                high_b <= upper2 + upper3;
+                carry_a <= !image[0] && low_a[15];
+                carry_b <= !image[1] && low_b[15];
+                high_a <= image[0] ? image_a : upper0 + upper1;
+                high_b <= image[1] ? image_b : upper2 + upper3;
                 high_a1 <= upper0 + upper1 + 22'd1;
                 high_b1 <= upper2 + upper3 + 22'd1;
             end

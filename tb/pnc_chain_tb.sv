@@ -13,7 +13,7 @@ module pnc_chain_tb;
     // Symbol and case sizes
     localparam integer BINS = 1584;
     localparam integer SLOT = 8920;
-    localparam integer CASES = 7;
+    localparam integer CASES = 8;
     localparam integer CASE_SLOTS = 4;
     localparam integer CASE_SYMBOLS = CASES * CASE_SLOTS;
     localparam integer PARAM_WORDS = 16;
@@ -41,6 +41,7 @@ module pnc_chain_tb;
     localparam integer EXTREME = 4;
     localparam integer ZERO = 5;
     localparam integer QUADRATURE = 6;
+    localparam integer LOW = 7;
 
     // Bin timing in a slot
     localparam integer PACKED = 0;
@@ -297,6 +298,7 @@ module pnc_chain_tb;
             load_case(EXTREME, "chain_extreme");
             load_case(ZERO, "chain_zero");
             load_case(QUADRATURE, "chain_quadrature");
+            load_case(LOW, "chain_low");
         end
     endtask
 
@@ -822,6 +824,7 @@ module pnc_chain_tb;
             send_case(REFPHASE, PACKED, slot);
             send_case(ZERO, SCATTER, slot);
             send_case(QUADRATURE, ALTERNATE, slot);
+            send_case(LOW, PACKED, slot);
             drain(2 * SLOT);
         end
     endtask

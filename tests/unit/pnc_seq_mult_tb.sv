@@ -11,6 +11,7 @@ module pnc_seq_mult_tb;
     reg         start = 1'b0;
     reg         negate = 1'b0;
     reg         bias = 1'b0;
+    reg  [3:0]  bias_shift = 4'd0;
     reg  [17:0] x_in = 18'd0;
     reg  [17:0] y_in = 18'd0;
     wire [35:0] product;
@@ -30,6 +31,7 @@ module pnc_seq_mult_tb;
         .start(start),
         .negate(negate),
         .bias(bias),
+        .bias_shift(bias_shift),
         .x_in(x_in),
         .y_in(y_in),
         .product(product)
@@ -54,18 +56,24 @@ module pnc_seq_mult_tb;
         $finish;
     endtask
 
-    // Multiply one pair; the product must settle and then hold until the window ends
-    task automatic multiply(input signed [17:0] x, input signed [17:0] y, input reg neg);
+    // Multiply one pair with a rounding bias; the product must settle and then hold until the window ends
+    task automatic multiply(input signed [17:0] x, input signed [17:0] y, input reg neg, input reg add,
+                            input [3:0] add_shift);
         reg signed [35:0] expected;
         integer c;
         integer settle;
         begin
             expected = neg ? -(x * y) : x * y;
+            if (add) begin
+                expected = expected + (36'sd16384 >>> add_shift);
+            end
 
             @(negedge core_clk);
             x_in = x;
             y_in = y;
             negate = neg;
+            bias = add;
+            bias_shift = add_shift;
             start = 1'b1;
             @(negedge core_clk);
             start = 1'b0;
@@ -81,8 +89,8 @@ module pnc_seq_mult_tb;
             end
 
             if (settle < 0) begin
-                $display("mismatch: %0d * %0d negate %0d: expected %0d, got %0d", x, y, neg, expected,
-                         $signed(product));
+                $display("mismatch: %0d * %0d negate %0d bias %0d >> %0d: expected %0d, got %0d", x, y, neg,
+                         add, add_shift, expected, $signed(product));
                 errors = errors + 1;
             end else if (calibrating && settle > latency) begin
                 latency = settle;
@@ -117,12 +125,12 @@ module pnc_seq_mult_tb;
         for (n = 0; n < 2; n = n + 1) begin
             for (i = 0; i < 5; i = i + 1) begin
                 for (j = 0; j < 5; j = j + 1) begin
-                    multiply(corners[i], corners[j], n[0]);
+                    multiply(corners[i], corners[j], n[0], 1'b0, 4'd0);
                 end
             end
         end
 
-        // Random pairs, with a corner operand on either side now and then
+        // Random pairs and biases, with a corner operand on either side now and then
         calibrating = 1'b0;
         $display("corner products settle %0d cycles after start; random pairs", latency);
         for (n = 0; n < RANDOM_PAIRS; n = n + 1) begin
@@ -136,7 +144,7 @@ module pnc_seq_mult_tb;
             if (lfsr[26:24] == 3'd0) begin
                 y = corners[lfsr[29:27] % 5];
             end
-            multiply(x, y, lfsr[31]);
+            multiply(x, y, lfsr[31], lfsr[17], lfsr[3:0]);
             if (n % 1000 == 999) begin
                 $display("%0d random pairs done", n + 1);
             end
