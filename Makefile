@@ -124,7 +124,8 @@ $(CHAIN)/5_route.odb: $(CHAIN)/5_route.sum
 	$(call openroad_stage,pnc_chain,flow/scripts/route.tcl,5_route)
 
 $(CHAIN)/6_final.sum: $(CHAIN)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL)
+	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL) \
+	  constraints/pnc_chain.func.sdc
 
 $(CHAIN)/6_final.odb: $(CHAIN)/6_final.sum
 	$(call openroad_stage,pnc_chain,flow/scripts/final.tcl,6_final)
@@ -137,7 +138,8 @@ ABSTRACT_STAGE ?= 6_final
 $(CHAIN)/6_final.gds: $(CHAIN)/6_final.odb ;
 
 $(CHAIN)/abstract.sum: $(CHAIN)/$(ABSTRACT_STAGE).odb FORCE
-	@$(STAMP) $@ $< flow/scripts/abstract.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc "$(ABSTRACT_STAGE)"
+	@$(STAMP) $@ $< flow/scripts/abstract.tcl flow/scripts/port_registers.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc \
+	  "$(ABSTRACT_STAGE)"
 
 $(CHAIN)/pnc_chain.lef: $(CHAIN)/abstract.sum
 	$(call openroad_stage,pnc_chain,flow/scripts/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE))
@@ -170,7 +172,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call openroad_stage,pnc_top,flow/pnc_top/floorplan.tcl,2_floorplan)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+	@$(STAMP) $@ $< flow/scripts/place.tcl flow/scripts/check_placed.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	  $(CHAIN)/pnc_chain_SS.lib
 
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call openroad_stage,pnc_top,flow/scripts/place.tcl,3_place)
@@ -182,13 +185,15 @@ $(TOP)/4_cts.sum: $(TOP)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_branches.tcl flow/scripts/balance_ports.tcl \
 	  flow/scripts/clock_port_trees.tcl flow/scripts/port_registers.tcl flow/scripts/clock_leaf_registers.tcl \
 	  flow/scripts/clock_crossings.tcl flow/scripts/clock_boundary_trees.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
-	  constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain_FF.latency $(CHAIN)/pnc_chain_SS.port_latency $(CHAIN)/pnc_chain_FF.port_latency
+	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib \
+	  $(CHAIN)/pnc_chain_FF.latency $(CHAIN)/pnc_chain_SS.port_latency $(CHAIN)/pnc_chain_FF.port_latency
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call openroad_stage,pnc_top,flow/scripts/cts.tcl,4_cts)
 
 $(TOP)/5_route.sum: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/route.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc
+	@$(STAMP) $@ $< flow/scripts/route.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) constraints/pnc_top.func.sdc \
+	  constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib
 
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call openroad_stage,pnc_top,flow/scripts/route.tcl,5_route)
@@ -208,7 +213,7 @@ $(TOP)/5_route.spef: $(TOP)/5_route_spef.sum
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(ECO_SPEF) FORCE
 	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/clock_crossings.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
-	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(ECO_SPEF)
+	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib $(ECO_SPEF)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
 	$(call openroad_stage,pnc_top,flow/scripts/eco.tcl,5_2_eco,ECO_SPEF=$(ECO_SPEF))
@@ -217,7 +222,7 @@ eco-top: $(TOP)/5_2_eco.odb
 
 $(TOP)/6_final.sum: $(TOP_ROUTED) $(CHAIN)/6_final.gds FORCE
 	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL) \
-	  $(CHAIN)/6_final.gds
+	  constraints/pnc_top.func.sdc $(CHAIN)/pnc_chain.lef $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/6_final.gds
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
 	$(call openroad_stage,pnc_top,flow/scripts/final.tcl,6_final,FINAL_SOURCE=$(basename $(notdir $(TOP_ROUTED))))
