@@ -674,6 +674,10 @@ commit   change                                              reason
          synchronous reset gated by an AND2 or OR2 cell      partition's netlist, runs
          ahead of the next-state logic                       r13 to r22: ``scan_out[0]``
                                                              unknown at cycle 3449
+36211ec  the solve unit scales t, g and the image terms of   model and RTL, pilots at
+         step 6 by 2^k, with k taken from the bit length of  3.6% of full scale and no
+         G (Solve)                                           image: beta of -1/16 - j/16
+                                                             left an image of -21 dBc
 =======  ==================================================  ==========================
 
 Clock distribution
