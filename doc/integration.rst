@@ -158,10 +158,11 @@ reset           minimum assertion
 ``ring_rst_n``  4 ``ring_clk`` cycles and 16 ``core_clk`` cycles
 ==============  ===================================================
 
-Either reset can be asserted alone. The specification (Clocks and resets)
-describes what each does. FFT bins and ring frames sent while a domain is
-in reset are ignored, so you need not stop the FFT or the ring around a
-reset.
+Either reset can be asserted alone. Start a core reset at least four
+``ring_clk`` cycles after ``ring_rst_n`` rises if the hold set must survive.
+The specification (Clocks and resets) describes what each does. FFT bins and
+ring frames sent while a domain is in reset are ignored, so you need not stop
+the FFT or the ring around a reset.
 
 Port budgets
 ------------

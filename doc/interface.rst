@@ -43,9 +43,10 @@ top's ``core_clk`` registers and chain 19 its ``ring_clk`` registers. Until
 scan is stitched the outputs are tied low.
 
 There is no backpressure anywhere. Each FFT chain delivers 1,584 bins a symbol,
-one symbol every 8,920 cycles at most, with the bins spread in any way over
-that time. Chain c occupies partition ``u_chain{c}``: chains 0 to 3 are the
-top row, columns 0 to 3 from the west, and chains 4 to 7 the bottom row.
+at most one symbol every 8,920 cycles (first bins of a chain at least 8,920
+cycles apart), with the bins spread in any way over that time. Chain c
+occupies partition ``u_chain{c}``: chains 0 to 3 are the top row, columns 0
+to 3 from the west, and chains 4 to 7 the bottom row.
 
 Partition, ``pnc_chain``
 ------------------------
@@ -145,6 +146,7 @@ address  register             bits  reset  meaning
 =======  ===================  ====  =====  ========================================
 
 Registers 0x01 to 0x08 are the staging set and read back the staged value.
+Bits above a register's field read 0 and are ignored on write.
 
 ``CHAIN_STATUS`` bits: 0 overrun, 1 misaligned first flag, 2 short symbol,
 3 long symbol, 4 misaligned combine.
@@ -153,9 +155,12 @@ Registers 0x01 to 0x08 are the staging set and read back the staged value.
 write 1 to clear), 1 commit refused for a bad pattern (sticky, write 1 to
 clear), 2 update pending (live), 3 hold set valid (live).
 
-Sticky flags are set in the ``core_clk`` domain and read through two-stage
-synchronizers, so a flag appears in a read at most four ``ring_clk`` cycles
-after its event. A write of 1 to a sticky bit sets a clear request that
+The sticky flags of ``CHAIN_STATUS`` are set in the ``core_clk`` domain and
+read through two-stage synchronizers, so a flag appears in a read at most four
+``ring_clk`` cycles after its event. An overrun, short or long event is
+registered six ``core_clk`` cycles after the FFT ports sample the bin that
+causes it, and a misaligned first flag three cycles after that bin.
+A write of 1 to one of these bits sets a clear request that
 crosses to ``core_clk``, clears the bit once, and is returned as an
 acknowledge. An event in the same ``core_clk`` cycle as the clear wins, and
 the bit stays set. A second write of 1 to the same bit before the first
@@ -163,6 +168,9 @@ clear's acknowledge has returned is merged with it. The acknowledge returns
 six ``ring_clk`` cycles after the data word of the first write, so a second
 write whose data word comes 1 to 5 cycles after the first one's is merged,
 and one that comes 6 or more cycles after it starts a clear of its own.
+
+``STATUS`` bits 0 and 1 are set by commits in the ``ring_clk`` domain, and a
+write of 1 clears them in the cycle of its data word.
 
 Requests that meet
 ------------------
@@ -174,7 +182,8 @@ commit while a request is outstanding           refused, ``STATUS`` bit 0 set, h
 commit of a set that breaks a pattern limit     refused, ``STATUS`` bit 1 set
 commit in the same frame as a staging write     not possible: one register a frame
 staging write while a request is outstanding    accepted; only the next commit copies it
-core first bin and a request in one cycle       the request is taken at that first bin
+core first bin and a request in one cycle       the request is taken at that first bin,
+                                                and that first bin's symbol gets the new set
 ``sym_go`` and ``sym_skip``                      never together
 two events and a clear of one sticky bit        event wins over clear
 partition buffer write and read                 always different halves, never meet

@@ -86,7 +86,7 @@ is about (y / 2^15) 2^s. A value v <= 0 is taken as 1.
 Phasor and magnitude of a complex value z with integer parts of any width:
 
 1. M = max(abs(zI), abs(zQ)). If M = 0, the phasor is (32768, 0) and the magnitude 0.
-2. k = norm(M); zn = z shifted by k as in ``norm`` (truncating right shifts).
+2. k = norm(M); zn = z shifted by k as in ``norm`` (arithmetic right shifts, floor).
 3. q = add(mul(znI, znI), mul(znQ, znQ)); (y, s) = rsqrt(q).
 4. ``phasor(z)`` = (scale(mul(znI, y), s), scale(mul(znQ, y), s)).
 5. ``mag(z)`` = scale(mul(q, y), s - k).
@@ -194,9 +194,10 @@ For iteration 1 to the configured count:
    (sat(rnd(estI, 2), 16), sat(rnd(estQ, 2), 16)) as ``phase_est_data``.
 4. It waits for ``phase_common_data``, the combined vector V.
 5. p = phasor(V); m = mag(c0); w = cmul(p, ref); c0 = rmul(w, m).
-6. acc = t; then for i = 0 to N - 1: acc = sub(acc, p[i]), where p[i] is
-   cmul(conj(bs[i]), c[i]) with both parts rounded by rnd(v, 15 - k) instead
-   of rnd(v, 15). beta = scale(rmul(acc, rg), sg).
+6. acc = t; then for i = 0 to N - 1: acc = sub(acc, h[i]), where h[i] is
+   cmul(conj(bs[i]), c[i]) with bs[i] as converted, before the elimination,
+   and with both parts rounded by rnd(v, 15 - k) instead of rnd(v, 15).
+   beta = scale(rmul(acc, rg), sg).
 
 Taps. After the last iteration:
 
@@ -262,9 +263,11 @@ writing, and the two sidebands of one bank reading.
 A read is registered directly after the 2:1 bank multiplexer, in the cycle
 after the macro's clock edge. Nothing else sits in that cycle.
 
-The simulation model of ``fakeram_256x64`` (``sim/fakeram_256x64.v``)
-overwrites on a write and drives X on ``rd_out`` in the cycle after an edge
-with ``ce_in`` low. The kit's own view ORs each write into the old word.
+The design relies on a write replacing the word. The kit's behavioural view
+of ``fakeram_256x64`` ORs each write into the old word, so the project's
+simulations use a model of their own (``sim/fakeram_256x64.v``), which
+overwrites and drives X on ``rd_out`` in the cycle after an edge with
+``ce_in`` low.
 
 Sideband memory map
 -------------------
@@ -320,7 +323,8 @@ Each half is free, filling, full or busy.
 * A first bin (``fft_valid`` and ``fft_first``) starts a symbol. Its target
   is the half that the last accepted symbol did not use. If that half is
   free, the symbol fills it. Otherwise the symbol is dropped: its bins are
-  counted but not written, and ``status_overrun`` pulses.
+  counted but not written, and ``status_overrun`` pulses at the dropped
+  symbol's first bin.
 * A symbol ends when its 1,584th bin arrives, or when the next first bin
   arrives before that (a short symbol, ``status_short``). Further bins after
   the 1,584th are ignored and ``status_long`` pulses once per symbol.
@@ -332,6 +336,9 @@ Each half is free, filling, full or busy.
   half, if it has one, without processing.
 * When the last output bin has left, the half is freed and ``proc_done``
   pulses.
+
+Bins that arrive after a reset before the first first bin are ignored
+without a flag.
 
 The partition latches ``cfg_*`` and ``sym_ref`` in the cycle of ``sym_go``
 and uses only that copy until ``proc_done``.
@@ -370,6 +377,10 @@ sequencer has recorded it.
 
 * The first flags of the eight chains must arrive in the same cycle. A chain
   whose first flag differs from chain 0's sets its misaligned-first status.
+  The chains' reports are still paired in order, so a chain with a missing or
+  extra first flag stays a symbol out of step with the others, and its output
+  is wrong until a core reset. When chain 0 is the odd chain, the other seven
+  are out of step with it.
 * ``fft_frame`` is sampled with chain 0's first bin. It restarts the symbol
   index at 0. Otherwise the index counts every first bin of chain 0, dropped
   symbols included, and wraps from 1119 to 0 (a 10 ms frame at 120 kHz
@@ -380,9 +391,9 @@ sequencer has recorded it.
   cannot be overwritten by symbol k + 1.
 * A symbol is resolved when all eight partitions have reported its
   ``fill_end``. It is processed only if all eight reported ``fill_ok``, a
-  valid configuration was bound to it and a frame start has been seen since
-  the last core reset. Otherwise the sequencer sends ``sym_skip`` and the
-  symbol counts as finished in every chain.
+  valid configuration was bound to it and a frame start has been seen at or
+  before its own first bin since the last core reset. Otherwise the sequencer
+  sends ``sym_skip`` and the symbol counts as finished in every chain.
 * ``sym_go`` for a processed symbol goes out once every partition has
   pulsed ``proc_done`` for the previous processed symbol. The first processed
   symbol after a core reset carries ``sym_ref``.
@@ -436,6 +447,9 @@ acknowledge, which crosses back through a two-stage synchronizer.
 
 The live set is bound to each symbol at its first bin and carried with it to
 ``sym_go``.
+A first bin of chain 0 that is sampled at the FFT ports two ``core_clk``
+cycles (2 ns) or more after the ``ring_clk`` edge that samples the commit's
+data word surely takes the new set.
 
 Clocks and resets
 -----------------
@@ -451,11 +465,12 @@ Every register resets synchronously. ``core_rst_n`` and ``ring_rst_n`` are
 asynchronous active-low inputs of the top. Each passes a two-stage
 synchronizer in its own domain and is then distributed through registers: the
 partitions receive ``rst_n`` three ``core_clk`` cycles after the synchronizer,
-and the sequencer's reset is delayed to release in the same cycle. Every clock
-gate is held open while its domain is in reset. Each stage of each FFT and
-equalizer bus has a reset register of its own, three registers after the
-synchronizer like the rest of the top, so that no reset net has to cross the
-die in one cycle.
+and the sequencer's reset is delayed to release in the same cycle as the
+partitions' internal reset, one register behind the pin. Every clock gate is
+held open while its domain is in reset. Each stage of each FFT and equalizer
+bus has a reset register of its own, four registers after the synchronizer
+like the rest of the top, so that no reset net has to cross the die in one
+cycle.
 
 Reset of the core domain alone:
 
@@ -476,7 +491,10 @@ Reset of the ring domain alone:
   then completes normally, and the live set always equals the last committed
   set.
 
-Both resets together clear everything.
+Both resets together clear everything. Resets count as together when both
+are asserted at once for the longer minimum. A shorter overlap, or a core
+reset that starts less than four ``ring_clk`` cycles after ``ring_rst_n``
+rises, may act as both together or as each alone.
 
 Minimum reset lengths:
 
@@ -494,6 +512,36 @@ No port accepts a transfer while the logic behind it is in reset: FFT bins
 and ring frames during reset and in the cycles before the internal reset
 releases are ignored.
 
+The first register of each input port follows its reset input by a fixed
+number of edges of the port's clock, after assertion and release alike.
+Count the first rising edge after the reset input changes as edge 1. The
+reset reaches the port at the edge in the table, or one edge later when the
+asynchronous input just misses an edge. After a release the port therefore
+ignores transfers sampled before that edge and surely takes those sampled
+from the next edge on. After an assertion it surely ignores those sampled
+from the next edge on.
+
+==============  ==============  ====  ==========================================
+ports           reset           edge  registers from the reset input
+==============  ==============  ====  ==========================================
+``fft_*``       ``core_rst_n``  7     two synchronizer stages, the distribution
+                                      register, three reset registers, the west
+                                      bus stage
+``ring_in_*``   ``ring_rst_n``  4     two synchronizer stages, the distribution
+                                      register, the ring node's registers
+==============  ==============  ====  ==========================================
+
+A ring frame whose header comes before the ring port's edge is ignored, and
+its data word, if taken, is read as a header.
+
+With a valid hold set, a first bin of chain 0 sampled at the FFT ports 34 ns
+or more after ``core_rst_n`` rises surely takes the reissued set. The bound
+allows eight ``core_clk`` cycles until the core asks for the reissue, four
+``ring_clk`` cycles until the ring side toggles the request, and two
+``core_clk`` cycles until the request has crossed to ``core_clk``, 50 ns in
+all from the fall of ``core_rst_n``, less the minimum length of 16 ns. An
+earlier first bin can take the set, depending on the phase of ``ring_clk``.
+
 Error behaviour
 ---------------
 
@@ -503,7 +551,11 @@ event                             result
 overrun                           symbol dropped, skipped in all chains
 short symbol                      symbol skipped in all chains
 long symbol                       extra bins ignored, symbol processed
-misaligned first flag             flag set, symbols still resolved
+misaligned first flag             flag set, symbols still resolved. A first
+                                  flag missing or extra on one chain leaves
+                                  the chains out of step until a core reset.
+                                  Reset the core after a misaligned-first
+                                  flag.
 misaligned combine                flag set, iteration goes on
 commit while request pending      refused, flag set
 commit with a bad pattern         refused, flag set
