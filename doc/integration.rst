@@ -118,13 +118,13 @@ Clocks
 
 The top has two clocks, each entering on the south edge.
 
-============  ======  ======================  =======================================
-clock         pin     period                  notes
-============  ======  ======================  =======================================
+============  ======  =======================  =======================================
+clock         pin     period                   notes
+============  ======  =======================  =======================================
 ``core_clk``  south   1.0 ns (10 ns in shift)  feeds the top's registers and the eight
                                                partitions through the top's trunk
 ``ring_clk``  south   10 ns                    asynchronous to ``core_clk``; top only
-============  ======  ======================  =======================================
+============  ======  =======================  =======================================
 
 Inside the top, ``core_clk`` runs up a buffered trunk to the centre of the
 central channel and from there to the eight partition clock pins, which all
