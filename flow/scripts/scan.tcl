@@ -507,6 +507,21 @@ proc stitch_scan_chains {spec band file {boxes {}}} {
         lappend members $flop
       }
 
+      # Start each chain on such a flop too, since scan_in's register counts
+      # for the port skew limit as well
+      set head 0
+      while { $head < $last && ([string match *stage1_q* [[lindex $members $head] getName]] \
+          || [behind_clock_gate [lindex $members $head]]) } {
+        incr head
+      }
+      if { $head == $last } {
+        utl::error FLW 755 "No ungated flop to start scan chain $chain on."
+      }
+      if { $head != 0 } {
+        set flop [lindex $members $head]
+        set members [linsert [lreplace $members $head $head] 0 $flop]
+      }
+
       # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
       set previous [port_input_net $block "scan_in\[$chain\]"]
       set position 0
