@@ -40,6 +40,10 @@ set hold_margin 25
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Routing
+# Repair setup with a margin, since the partition has no ECO stage after
+# detailed routing (r29: +0.9 ps on the estimates, +1.1 ps at sign-off)
+set setup_margin 10
+
 # Repair slews with a margin, since the extracted wires gave 320.1 ps at FF
 # on a logic net of 92 loads that the estimates had under 320 ps (r25)
 set route_repair_options {-slew_margin 10}

@@ -40,15 +40,18 @@ proc repair_routed_design {} {
 # edge's usage below zero (GRT-0228 with usage 65535; OpenROAD issue "grt:
 # routing congestion with 3D edge usage underflow"), so route the whole
 # design again and repair once more.
+if { ![info exists setup_margin] } {
+  set setup_margin 0
+}
 proc repair_routed_setup {} {
-  if { [catch { repair_timing -setup -verbose } message options] } {
+  if { [catch { repair_timing -setup -setup_margin $::setup_margin -verbose } message options] } {
     if { ![string match *GRT-0228* $message] } {
       return -options $options $message
     }
     utl::warn FLW 799 "Setup repair stopped: $message. Routing the design globally again."
     global_route -congestion_iterations $::congestion_iterations {*}$::global_route_options
     estimate_parasitics -global_routing
-    repair_timing -setup -verbose
+    repair_timing -setup -setup_margin $::setup_margin -verbose
   }
 }
 repair_routed_design
