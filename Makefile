@@ -111,8 +111,8 @@ $(CHAIN)/3_place_timing.rpt: $(CHAIN)/3_place.odb flow/scripts/report.tcl
 	$(call openroad_stage,pnc_chain,flow/scripts/report.tcl,3_place_timing)
 
 $(CHAIN)/4_cts.sum: $(CHAIN)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_crossings.tcl flow/pnc_chain/settings.tcl $(COMMON_TCL) \
-	  constraints/pnc_chain.func.sdc
+	@$(STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_crossings.tcl flow/scripts/port_registers.tcl \
+	  flow/pnc_chain/settings.tcl $(COMMON_TCL) constraints/pnc_chain.func.sdc
 
 $(CHAIN)/4_cts.odb: $(CHAIN)/4_cts.sum
 	$(call openroad_stage,pnc_chain,flow/scripts/cts.tcl,4_cts)

@@ -20,6 +20,7 @@ set macro_halo 2.0
 # Placement
 set scan_chains {core_clk {0 1 2 3}}
 set scan_band 10.0
+set scan_end_ports {cfg_* eq_* fft_* fill_* phase_* pilot_* proc_done status_* sym_*}
 set place_density 0.60
 set routing_layers M1-M6
 set signal_layers M2-M6

@@ -401,6 +401,78 @@ proc compare_names {a b} {
 
 # Stitch the scan flops of each clock into the listed chains, in a serpentine
 # order over the block, and write the chains beside the database.
+# Put a flop of the ungated register tree at each end of a chain, whose clock
+# arrives near the mean and so meets the port skew limit at scan_in and
+# scan_out, and never a synchronizer's first stage, which the crossing check
+# would read as a scan path into it
+proc ungated_chain_ends {members chain} {
+  set last [expr {[llength $members] - 1}]
+  set tail $last
+  while { $tail > 0 && ([string match *stage1_q* [[lindex $members $tail] getName]] \
+      || [behind_clock_gate [lindex $members $tail]]) } {
+    incr tail -1
+  }
+  if { [string match *stage1_q* [[lindex $members $tail] getName]] || [behind_clock_gate [lindex $members $tail]] } {
+    utl::error FLW 745 "No ungated flop to end scan chain $chain on."
+  }
+  if { $tail != $last } {
+    set flop [lindex $members $tail]
+    set members [lreplace $members $tail $tail]
+    lappend members $flop
+  }
+  set head 0
+  while { $head < $last && ([string match *stage1_q* [[lindex $members $head] getName]] \
+      || [behind_clock_gate [lindex $members $head]]) } {
+    incr head
+  }
+  if { $head == $last } {
+    utl::error FLW 755 "No ungated flop to start scan chain $chain on."
+  }
+  if { $head != 0 } {
+    set flop [lindex $members $head]
+    set members [linsert [lreplace $members $head $head] 0 $flop]
+  }
+  return $members
+}
+
+# The registers behind the level's data ports nearest each chain's scan_in
+# and scan_out, as dictionaries of chain to first and to last flop
+proc port_scan_ends {block flops chains} {
+  source flow/scripts/port_registers.tcl
+  set candidates {}
+  foreach iterm [port_register_clock_pins $::scan_end_ports] {
+    set inst [$iterm getInst]
+    if { $inst in $flops && ![string match *stage1_q* [$inst getName]] } {
+      lappend candidates $inst
+    }
+  }
+  set heads [dict create]
+  set tails [dict create]
+  foreach chain $chains {
+    foreach {side port} [list heads "scan_in\[$chain\]" tails "scan_out\[$chain\]"] {
+      set box [[$block findBTerm $port] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best {}
+      set best_distance 0
+      foreach inst $candidates {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if { $best eq {} || $distance < $best_distance } {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if { $best eq {} } {
+        utl::error FLW 767 "No register at the data ports left to put next to $port."
+      }
+      dict set $side $chain $best
+      set candidates [lsearch -all -inline -not -exact $candidates $best]
+    }
+  }
+  return [list $heads $tails]
+}
+
 # spec is a list of clock port and chain numbers, for example {core_clk {0 1 2 3}}.
 # With boxes (left bottom right top, in database units), the leaf clock nets
 # are taken in a path whose hops avoid crossing them instead.
@@ -479,6 +551,23 @@ proc stitch_scan_chains {spec band file {boxes {}}} {
       }
     }
 
+    # Where the level names its data ports, take each chain's first and last
+    # flop from the registers behind them, nearest scan_in and scan_out: their
+    # clock stays within the port skew limit, while a flop of the ungated tree
+    # can arrive more than 50 ps off the ports' mean (r30: 52.6 ps)
+    set heads [dict create]
+    set tails [dict create]
+    if { [info exists ::scan_end_ports] } {
+      lassign [port_scan_ends $block $ordered $chains] heads tails
+      set picked [concat [dict values $heads] [dict values $tails]]
+      set ordered [lmap inst $ordered {
+        if { $inst in $picked } {
+          continue
+        }
+        set inst
+      }]
+    }
+
     # Cut the order into chains of equal length
     set count [llength $ordered]
     set chain_count [llength $chains]
@@ -487,39 +576,10 @@ proc stitch_scan_chains {spec band file {boxes {}}} {
     foreach chain $chains {
       set end [expr {($index + 1) * $count / $chain_count}]
       set members [lrange $ordered $start [expr {$end - 1}]]
-
-      # End each chain on a flop of the ungated register tree, whose clock
-      # arrives near the mean and so meets the port skew limit at scan_out,
-      # and never on a synchronizer's first stage, which the crossing check
-      # would read as a scan path into it
-      set last [expr {[llength $members] - 1}]
-      set tail $last
-      while { $tail > 0 && ([string match *stage1_q* [[lindex $members $tail] getName]] \
-          || [behind_clock_gate [lindex $members $tail]]) } {
-        incr tail -1
-      }
-      if { [string match *stage1_q* [[lindex $members $tail] getName]] || [behind_clock_gate [lindex $members $tail]] } {
-        utl::error FLW 745 "No ungated flop to end scan chain $chain on."
-      }
-      if { $tail != $last } {
-        set flop [lindex $members $tail]
-        set members [lreplace $members $tail $tail]
-        lappend members $flop
-      }
-
-      # Start each chain on such a flop too, since scan_in's register counts
-      # for the port skew limit as well
-      set head 0
-      while { $head < $last && ([string match *stage1_q* [[lindex $members $head] getName]] \
-          || [behind_clock_gate [lindex $members $head]]) } {
-        incr head
-      }
-      if { $head == $last } {
-        utl::error FLW 755 "No ungated flop to start scan chain $chain on."
-      }
-      if { $head != 0 } {
-        set flop [lindex $members $head]
-        set members [linsert [lreplace $members $head $head] 0 $flop]
+      if { [dict size $heads] > 0 } {
+        set members [list [dict get $heads $chain] {*}$members [dict get $tails $chain]]
+      } else {
+        set members [ungated_chain_ends $members $chain]
       }
 
       # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
