@@ -92,6 +92,10 @@ r28    pnc_chain   sign-off    +24.0   0         +13.8     0         0         7
 r28    pnc_top     sign-off    -21.1   -21.1     -18.6     0         0         3,913     SIGNOFF FAIL (slack, electrical); boundary skew 56.7 ps at SS
 p26    pnc_top     ECO         -21.1   -21.1     -18.6     n/a       n/a       n/a       second ECO round on r28: setup to +12.0 ps, then RSZ-0074; not saved
 p25    pnc_chain   global rt.  +1.8    0         +5.0      0         n/a       7,570     hold margin 5 ps, no dummy loads: 56.1% utilization; DRT killed (memory)
+r29    pnc_chain   global rt.  +0.9    0         +25.0     0         n/a       n/a       image fit shift k (36211ec): 54,427 cells from synthesis
+r29    pnc_chain   sign-off    +1.1    0         +18.8     0         0         8,039     SIGNOFF FAIL: port skew 57.0 ps, scan chain 1's first flop gated
+r30    pnc_chain   sign-off    +5.8    0         +18.5     0         0         8,035     10 ps setup margin; SIGNOFF FAIL: port skew 52.6 ps, chain 3's last flop
+p27    pnc_chain   clock tree  n/a     n/a       n/a       n/a       n/a       n/a       scan ends at the data-port registers: 4.8 to 9.9 ps below their mean
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -107,7 +111,8 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r22_release.rst`` (with probe p19 and run r23),
 ``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21),
 ``r27_clean_signoff.rst`` (run r27, with probes p22 and p23),
-``r28_boundary_clusters.rst`` (run r28, with probes p24 to p26);
+``r28_boundary_clusters.rst`` (run r28, with probes p24 to p26),
+``r29_image_fit_partition.rst`` (run r29), ``r30_partition_scan_ends.rst`` (run r30, with probe p27);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_chain_r26_route.png`` and ``pnc_chain_r26_cells.png`` (r26), ``pnc_top_cts.png`` (r08, after the clock tree),
 ``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), ``pnc_top_r28_cells.png`` (r28, final database, boundary clusters), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
