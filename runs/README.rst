@@ -96,6 +96,9 @@ r29    pnc_chain   global rt.  +0.9    0         +25.0     0         n/a       n
 r29    pnc_chain   sign-off    +1.1    0         +18.8     0         0         8,039     SIGNOFF FAIL: port skew 57.0 ps, scan chain 1's first flop gated
 r30    pnc_chain   sign-off    +5.8    0         +18.5     0         0         8,035     10 ps setup margin; SIGNOFF FAIL: port skew 52.6 ps, chain 3's last flop
 p27    pnc_chain   clock tree  n/a     n/a       n/a       n/a       n/a       n/a       scan ends at the data-port registers: 4.8 to 9.9 ps below their mean
+r31    pnc_chain   sign-off    +13.4   0         +13.8     0         0         8,032     SIGNOFF PASS, 28 passed; port skew 45.6 ps; 58.1% utilization
+r31    pnc_top     global rt.  +1.2    0         +15.1     0         n/a       n/a       on r31's partition views; 0 router violations
+r31    pnc_top     sign-off    +10.3   0         +2.8      0         85        3,762     SIGNOFF FAIL (electrical: 2 slew pins, 332.4 ps); 85 ECO router violations
 =====  ==========  ==========  ======  ========  ========  ========  ========  ========  ===========================================
 
 Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseline.rst``,
@@ -112,9 +115,10 @@ Records: ``r02_first_placement.rst``, ``r03_placement.rst``, ``m01_mutant_baseli
 ``r24_partition_reset_gates.rst`` (runs r24 to r26, with probes p20 and p21),
 ``r27_clean_signoff.rst`` (run r27, with probes p22 and p23),
 ``r28_boundary_clusters.rst`` (run r28, with probes p24 to p26),
-``r29_image_fit_partition.rst`` (run r29), ``r30_partition_scan_ends.rst`` (run r30, with probe p27);
+``r29_image_fit_partition.rst`` (run r29), ``r30_partition_scan_ends.rst`` (run r30, with probe p27),
+``r31_image_fit_signoff.rst`` (run r31);
 pictures ``pnc_chain_route.png`` (r07), ``pnc_chain_r26_route.png`` and ``pnc_chain_r26_cells.png`` (r26), ``pnc_top_cts.png`` (r08, after the clock tree),
-``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), ``pnc_top_r28_cells.png`` (r28, final database, boundary clusters), and with the
+``pnc_top_route.png`` (r16, routed and filled, partitions as their abstracts), ``pnc_top_cells.png`` (r22, final database), ``pnc_top_r27_cells.png`` (r27, final database), ``pnc_top_r28_cells.png`` (r28, final database, boundary clusters), ``pnc_chain_r31_cells.png`` and ``pnc_top_r31_cells.png`` (r31, final databases), and with the
 supply grid hidden ``pnc_chain_cells.png`` (r13, signed-off partition) and
 ``pnc_top_cts_cells.png`` (r13 after its clock tree) and ``p04_top_cts_cells.png`` (p04 after its
 clock tree): cell density, macros and clock nets.
