@@ -105,7 +105,8 @@ setup +10.3 ps at SS and hold +2.8 ps at FF in ``func``, +415.5 ps and
 +21.6 ps in shift; boundary clock skew without derates up to 163.3 ps at
 SS (855 of 2,681 register paths over 110 ps) and 98.0 ps at FF (none over),
 so flat timing fails and ``make signoff`` exits non-zero. The SLVT share
-was not read before the record was written.
+(``scripts/slvt_share.py`` on the final netlists) is 4.4% in the
+partition, 4.2% in the top and 4.4% in all.
 
 Open after r31: the two slew pins (pending ``pnc_top:electrical``), the
 partition's utilization and cell count, and the boundary clock skew. The

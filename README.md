@@ -52,8 +52,8 @@ partition's utilization (58.1%). Flat timing reads setup +10.3 ps at SS and
 hold +2.8 ps at FF in `func` (shift +415.5 ps, +21.6 ps), and fails on the
 boundary clock skew without derates: up to 163.3 ps at SS, 855 of 2,681
 register paths over 110 ps (98.0 ps at FF, none over). `make signoff`
-therefore exits non-zero. The SLVT share of r31 was not read before this
-was written; the table's row is r27's.
+therefore exits non-zero. The SLVT share is 4.4% in the partition, 4.2% in
+the top and 4.4% in all (final netlists).
 
 Open, each a row of `signoff/pending` with its figure: `pnc_top:electrical`
 (two slew pins, 332.4 ps), `partition_cells` (54,419 cells from synthesis
@@ -161,10 +161,10 @@ Known weaknesses, besides the pending items:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | bench, commit 53bcdcd; partition netlists r07; top on r22's final netlists |
-| cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | bench, r07 |
+| iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | sign-off benches of r31 on the RTL of 36211ec; their gate-level runs on r31's netlists pass |
+| cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | partition sign-off bench of r31, RTL of 36211ec |
 | image left in the output, no image in the input, pilots from 3% of full scale | below -30 dBc (the fit never worse than no image correction) | -48.3 dBc worst over eight chains at 3.0% to 30% (model self-check); the RTL matches the model bit for bit on `chain_low` (3.6% to 30%) | model and partition bench, commit 36211ec |
-| combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL and on the routed netlists; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
+| combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL (r31's top sign-off bench, RTL of 36211ec) and on the routed netlists of earlier runs; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
 | partition setup slack at SS, routed, extracted | met | +13.4 ps (r27: +24.0 ps; release: +9.9 ps) | r31 (r27; release: r07 to r22) |
 | partition hold slack at FF, routed, extracted | met | +13.8 ps (r27: +13.8 ps; release: +3.1 ps) | r31 (r27; release: r07 to r22) |
 | partition DRC, LVS, router violations | clean | clean, 0 router violations (the kit has no antenna rules) | r31 (r07, r26, r27) |
@@ -181,7 +181,7 @@ Known weaknesses, besides the pending items:
 | top static IR drop | at most 2.5% (its share of 3%) | 1.38% VDD, 1.41% VSS (estimates, typical SRAM model; r27: 1.41%) | r31 |
 | top DRC | clean | clean on the deck's sampled windows (r11: 55,017 V6 spacing markers); the ECO's router left 85 violations, which sign-off's routing check passed | r31 (r13 to r27) |
 | top channels | at most 12 um | widest 11.90 um (check_floorplan on the final top) | r31 (r13, r22, r27) |
-| SLVT share | at most 32% | partition 8.1%, top 3.9%, in all 7.9% (final netlists; release r22: 9.2%, 4.1%, 8.9%) | r27 |
+| SLVT share | at most 32% | partition 4.4%, top 4.2%, in all 4.4% (final netlists; r27: 8.1%, 3.9%, 7.9%) | r31 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 27, 18 | RTL and benches of commit 36211ec |
 | line and branch coverage | 90% each | partition 99.8%, 99.2%; top 100%, 98.8% | RTL and benches of commit 36211ec |
 | withdrawn 256x128 SRAM in the build | none | none, on the build (1,113 files, 626 GDS) and the hand-off views | r31, `make check-withdrawn` |
