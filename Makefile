@@ -199,11 +199,11 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call openroad_stage,pnc_top,flow/scripts/route.tcl,5_route)
 
 # ECO on the routed top, timed with the parasitics of its own extraction or
-# of the file in ECO_SPEF; with TOP_ECO=0 the final stage takes the routed
-# database as it is
+# of the file in ECO_SPEF, then a slew round on the extraction of the ECO's
+# wires; with TOP_ECO=0 the final stage takes the routed database as it is
 TOP_ECO ?= 1
 ECO_SPEF ?= $(TOP)/5_route.spef
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_2_eco.odb,$(TOP)/5_route.odb)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb)
 
 $(TOP)/5_route_spef.sum: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/extract.tcl flow/pnc_top/settings.tcl $(COMMON_TCL)
@@ -212,13 +212,28 @@ $(TOP)/5_route.spef: $(TOP)/5_route_spef.sum
 	$(call openroad_stage,pnc_top,flow/scripts/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(ECO_SPEF) FORCE
-	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/clock_crossings.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
-	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib $(ECO_SPEF)
+	@$(STAMP) $@ $< flow/scripts/eco.tcl flow/scripts/eco_steps.tcl flow/scripts/clock_crossings.tcl flow/pnc_top/settings.tcl \
+	  $(COMMON_TCL) constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib \
+	  $(ECO_SPEF)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
 	$(call openroad_stage,pnc_top,flow/scripts/eco.tcl,5_2_eco,ECO_SPEF=$(ECO_SPEF))
 
-eco-top: $(TOP)/5_2_eco.odb
+$(TOP)/5_2_eco_spef.sum: $(TOP)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/extract.tcl flow/pnc_top/settings.tcl $(COMMON_TCL)
+
+$(TOP)/5_2_eco.spef: $(TOP)/5_2_eco_spef.sum
+	$(call openroad_stage,pnc_top,flow/scripts/extract.tcl,5_2_eco_extract,EXTRACT_STAGE=5_2_eco)
+
+$(TOP)/5_3_eco.sum: $(TOP)/5_2_eco.odb $(TOP)/5_2_eco.spef FORCE
+	@$(STAMP) $@ $< flow/scripts/eco_slew.tcl flow/scripts/eco_steps.tcl flow/pnc_top/settings.tcl $(COMMON_TCL) \
+	  constraints/pnc_top.func.sdc constraints/pnc_top.shift.sdc $(CHAIN)/pnc_chain_SS.lib $(CHAIN)/pnc_chain_FF.lib \
+	  $(TOP)/5_2_eco.spef
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sum
+	$(call openroad_stage,pnc_top,flow/scripts/eco_slew.tcl,5_3_eco,ECO_SPEF=$(TOP)/5_2_eco.spef)
+
+eco-top: $(TOP)/5_3_eco.odb
 
 $(TOP)/6_final.sum: $(TOP_ROUTED) $(CHAIN)/6_final.gds FORCE
 	@$(STAMP) $@ $< flow/scripts/final.tcl flow/scripts/check_placed.tcl flow/scripts/gds.sh $(COMMON_TCL) \
