@@ -1084,6 +1084,16 @@ The ECO's sizing judges slew at 300 ps, 20 ps under the Liberty limit: r19's
 sign-off read 320.6 ps at ``_14292_/Y``, a pin that the ECO's own
 extraction had left under 320 ps.
 
+The ECO sizes on the wires of the route stage and routes its changed nets
+afterwards, so a detour of that route is first timed at sign-off. In run
+r31 the incremental route met DRT-1231, routed again from 7,365 violations,
+and left two nets driven by SDFHx1 bus stage registers with 17.6 fF of
+wire where the route stage had 15.6 and 11.9 fF: 332.4 and 329.9 ps at
+two placement buffers against 320 ps. A second stage (``5_3_eco``) therefore
+extracts the ECO's wires in a session of its own, sizes the drivers of the
+pins over 300 ps in the same way, repairs hold and setup without margin on
+the extracted wires, and routes the changed nets again.
+
 Two more ECO steps came from run r20's sign-off runs. The clock-tree stage
 moves a register that hangs on an upper tree net to the nearest leaf buffer
 that the net drives; on the ring clock's small tree that buffer was 42 to

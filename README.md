@@ -96,6 +96,10 @@ The flow steps of the top's closure:
   ring-clock registers 42 to 120 um from theirs); setup repaired with a
   15 ps margin (r27); hold repaired with the partition views' hold checks
   derated by 1.15, since the views carry no on-chip variation (r22).
+- ECO slew round: the ECO's wires extracted again and the drivers of pins
+  over 300 ps sized once more, since the ECO's own route can detour the
+  nets that it sized on the route stage's wires (r31: two pins at 332.4 and
+  329.9 ps at sign-off).
 
 The flow's own timing agrees with sign-off's to a few picoseconds. The
 constraints set the port budgets against the mean register clock arrival,
@@ -208,9 +212,9 @@ module.
     make ci                 # the test command: what continuous integration runs
     make final-chain        # partition to GDS
     make abstract-chain     # partition views for the top, one corner per session
-    make final-top          # top to GDS on the partition's views, through the ECO stage
-    make eco-top            # ECO of the routed top on its own extraction
-    make final-top TOP_ECO=0  # top to GDS from the routed database, without the ECO
+    make final-top          # top to GDS on the partition's views, through the ECO stages
+    make eco-top            # ECO of the routed top on its own extraction, then its slew round
+    make final-top TOP_ECO=0  # top to GDS from the routed database, without the ECO stages
     make signoff            # both levels to GDS, the sign-off command on each, the own
                             # checks and the hand-off
     make handoff RUN=NAME   # hand-off views, memory map and manifest of both levels
