@@ -1092,7 +1092,9 @@ wire where the route stage had 15.6 and 11.9 fF: 332.4 and 329.9 ps at
 two placement buffers against 320 ps. A second stage (``5_3_eco``) therefore
 extracts the ECO's wires in a session of its own, sizes the drivers of the
 pins over 300 ps in the same way, repairs hold and setup without margin on
-the extracted wires, and routes the changed nets again.
+the extracted wires, and routes the changed nets again. In run r32 it
+sized three drivers, routed 12 nets, and its route also cleared the 85
+violations that the ECO's route had left; sign-off read 292.7 ps at worst.
 
 Two more ECO steps came from run r20's sign-off runs. The clock-tree stage
 moves a register that hangs on an upper tree net to the nearest leaf buffer

@@ -14,51 +14,52 @@ routing and GDS are the project's own Tcl stages.
 The picture is the signed-off partition of run r07: the eight symbol-buffer
 SRAMs in four columns of two at the north edge, the logic below and between
 them, the supply straps over everything. With the supply grid hidden,
-`runs/pnc_chain_r31_cells.png` and `runs/pnc_top_r31_cells.png` show the cell density, the macros and the clock nets of run
-r31's final databases (`make pictures`). Earlier pictures in `runs/`
+`runs/pnc_chain_r31_cells.png` and `runs/pnc_top_r32_cells.png` show the cell density, the macros and the clock nets of the
+final databases of runs r31 and r32 (`make pictures`). Earlier pictures in `runs/`
 name their runs in `runs/README.rst`.
 
 ## Status
 
-**Run r31** (`runs/r31_image_fit_signoff.rst`) is `make signoff RUN=r31
+**Run r32** (`runs/r32_eco_slew_round.rst`) is `make signoff RUN=r32
 CHAIN_CORES=12 TOP_CORES=10 SIGNOFF_CORES=10` on a clean clone of commit
-91f3c52, the first layout of both levels on the RTL whose solve unit
-scales the image fit with the pilot level (commit 36211ec, specification,
-Solve). Its synthesized partition is r29's, whose inputs are unchanged.
+31de004 with a copy of run r31's build area, and the top's sign-off run
+again from a clean clone of commit 79e8c02 on the same build area. The RTL
+is that of commit 36211ec, whose solve unit scales the image fit with the
+pilot level (specification, Solve). Only the top's ECO stamp had changed,
+so the partition and the top up to routing are r31's (clean clone of commit
+91f3c52, `runs/r31_image_fit_signoff.rst`); the ECO ran again and the new
+slew round (stage `5_3_eco`) followed it.
 
 - `pnc_chain`: **SIGNOFF PASS**, 28 checks passed. Setup +13.4 ps, hold
   +13.8 ps, 8,031.7 um2 of cells, 54,419 cells from synthesis, clock slew
   40.5 ps at TT, port skew 45.6 ps at SS, static drop 0.20% on VDD and
   0.18% on VSS, power 59.8 mW (the last two estimates on the typical SRAM
-  model), DRC and LVS clean, 0 router violations. `runs/signoff.csv`
-  holds these figures.
-- `pnc_top`: **SIGNOFF FAIL** on one check, electrical: two pins over the
-  slew limit at SS, 332.4 ps at `place12226/A` and 329.9 ps at
-  `place12073/A` against 320 ps (pending row `pnc_top:electrical`). Slack
-  passes: setup +10.3 ps at SS in `func` and +415.5 ps in shift, hold
-  +2.8 ps at FF and +10.1 ps at TT. LVS, DRC on the deck's sampled windows, routing, IR
-  (1.38% on VDD, 1.41% on VSS, estimates), power (492.1 mW), clocks
-  (port skew 33.8 ps at SS, clock slew 45.2 ps at TT), crossings,
-  equivalence, the benches, gate-level runs and the levels check passed. The ECO's incremental
-  route met DRT-1231 and stopped with 85 router violations (72 metal
-  spacing, 12 shorts, mostly clock wires against the M2 rails in the
-  central channel); sign-off's routing check passed on the database.
+  model), DRC and LVS clean, 0 router violations.
+- `pnc_top`: **SIGNOFF PASS**, 29 checks passed. Setup +10.3 ps at SS in
+  `func` and +415.5 ps in shift, hold +3.3 ps at FF and +10.6 ps at TT,
+  worst slew 292.7 ps at SS (r31: two pins over 320 ps), port skew
+  34.0 ps at SS, clock slew 45.2 ps at TT, static drop 1.38% on VDD and
+  1.41% on VSS, power 492.0 mW (estimates), LVS, DRC on the deck's sampled
+  windows and routing passed, 0 router violations.
 
-Own checks on r31: the scan chains flush at both levels; the four-state
+`runs/signoff.csv` holds the figures of both levels from these runs.
+
+Own checks on r32: the scan chains flush at both levels; the four-state
 runs pass on the RTL and on the final netlists of both levels; the
 withdrawn-shape check passes on the build and the hand-off views; the
 hand-off wrote 35 files; `check_floorplan` passes 20 of 21 and fails the
 partition's utilization (58.1%). Flat timing reads setup +10.3 ps at SS and
-hold +2.8 ps at FF in `func` (shift +415.5 ps, +21.6 ps), and fails on the
-boundary clock skew without derates: up to 163.3 ps at SS, 855 of 2,681
-register paths over 110 ps (98.0 ps at FF, none over). `make signoff`
-therefore exits non-zero. The SLVT share is 4.4% in the partition, 4.2% in
-the top and 4.4% in all (final netlists).
+hold +3.3 ps at FF in `func` (shift +415.5 ps at SS), and fails on the
+boundary clock skew without derates: up to 162.5 ps at SS, 795 of 2,681
+register paths over 110 ps (97.0 ps at FF, none over). `make signoff`
+therefore exits non-zero, and the design is not signed off as a whole. The
+SLVT share is 4.4% in the partition, 4.2% in the top and 4.4% in all
+(final netlists).
 
-Open, each a row of `signoff/pending` with its figure: `pnc_top:electrical`
-(two slew pins, 332.4 ps), `partition_cells` (54,419 cells from synthesis
-against the plan's 24,000), `partition_utilization` (58.1% against
-54% +-2) and `clock_skew` (163.3 ps at SS against 110 ps).
+Open, each a row of `signoff/pending` with its figure: `partition_cells`
+(54,419 cells from synthesis against the plan's 24,000),
+`partition_utilization` (58.1% against 54% +-2) and `clock_skew` (162.5 ps
+at SS against 110 ps).
 
 ## Earlier results
 
@@ -78,6 +79,11 @@ over the specification. **Run r28** (`runs/r28_boundary_clusters.rst`): the
 top's boundary clusters met the skew budget (56.7 ps at SS) and the top
 failed sign-off (setup -21.1 ps between two clusters); the clusters are
 built and switched off (`boundary_trees 0` in `flow/pnc_top/settings.tcl`).
+
+**Run r31** (`runs/r31_image_fit_signoff.rst`): the first layout of both
+levels on the RTL of commit 36211ec. The partition signed off; the top
+failed electrical on two slew pins (332.4 ps) after the ECO's route
+detoured two nets, which run r32's slew round repaired.
 
 The flow steps of the top's closure:
 
@@ -99,7 +105,7 @@ The flow steps of the top's closure:
 - ECO slew round: the ECO's wires extracted again and the drivers of pins
   over 300 ps sized once more, since the ECO's own route can detour the
   nets that it sized on the route stage's wires (r31: two pins at 332.4 and
-  329.9 ps at sign-off).
+  329.9 ps at sign-off; r32: three drivers sized, worst slew 292.7 ps).
 
 The flow's own timing agrees with sign-off's to a few picoseconds. The
 constraints set the port budgets against the mean register clock arrival,
@@ -128,10 +134,12 @@ Known weaknesses, besides the pending items:
   then gives it a buffer of its own.
 - The roots of the gated clock trees sit far from their ICGx1 clock gates: at
   global routing of r16 up to 320 ps of slew at a root buffer's input.
-- Some ECOs (p10, p11, r19, r28) stopped in the incremental route with
-  DRT-1231 on a scan enable pin of an unchanged register, and went on once
-  the stage dropped that pin's net and routed it again; why the pin loses
-  its access point is not known.
+- Some ECOs (p10, p11, r19, r28, r31, r32) stopped in the incremental route
+  with DRT-1231 on a pin of an unchanged register (a scan enable pin; in r31
+  and r32 the D pin of `u_combiner.total_q_q[0]_reg` in the third pass), and
+  went on once the stage dropped that pin's net and routed it again; why the
+  pin loses its access point is not known. That second route left 85 router
+  violations in r31 and r32, which the slew round's route cleared in r32.
 - The partition has no ECO stage after detailed routing. Its route stage
   repairs hold with a 25 ps margin and setup with a 10 ps margin over the
   global-route estimates (r31: 4,086 hold buffers at the tree stage, setup
@@ -177,25 +185,26 @@ Known weaknesses, besides the pending items:
 | partition cells | 24,000 planned | 54,419 from synthesis (r27: 51,959; release: 47,901), `LEAK_TAPS` = 1; pending | r31 |
 | partition utilization | 54% +-2 | not met: 58.1% (r27: 57.0%; release: 55.0%); pending | r31 (check_floorplan on the final partition) |
 | die rectangle | about 1.6 : 1 | 650.214 x 420.120 um, 1.55 : 1, frozen | r11 floorplan, commit 8c81460 |
-| top setup and hold, routed, extracted | met | setup +10.3 ps at SS in `func`, +415.5 ps in shift; hold +2.8 ps at FF, +10.1 ps at TT (r27: +18.0 ps, +5.8 ps) | r31 |
-| flat timing across the hierarchy, SS and FF, both modes | met | setup +10.3 ps at SS, hold +2.8 ps at FF in `func`; shift +415.5 ps, +21.6 ps; the sessions also judge the boundary skew and fail on it (next row) | r31 |
-| clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 163.3 ps at SS, 855 of 2,681 register paths over; 98.0 ps at FF, none over; pending. Met with the boundary clusters (56.7 ps at SS; r28, commit 17f5113), whose top failed sign-off | r31 (r27: 160.0 ps) |
-| top slew at SS | at most 320 ps | not met: 2 pins over, worst 332.4 ps; pending (r27: none over, 290.1 ps) | r31 |
-| top clock slew at TT, port skew | 60 ps, 50 ps | 45.2 ps, 33.8 ps (r27: 46.8 ps, 46.8 ps) | r31 |
-| top static IR drop | at most 2.5% (its share of 3%) | 1.38% VDD, 1.41% VSS (estimates, typical SRAM model; r27: 1.41%) | r31 |
-| top DRC | clean | clean on the deck's sampled windows (r11: 55,017 V6 spacing markers); the ECO's router left 85 violations, which sign-off's routing check passed | r31 (r13 to r27) |
-| top channels | at most 12 um | widest 11.90 um (check_floorplan on the final top) | r31 (r13, r22, r27) |
-| SLVT share | at most 32% | partition 4.4%, top 4.2%, in all 4.4% (final netlists; r27: 8.1%, 3.9%, 7.9%) | r31 |
+| top setup and hold, routed, extracted | met | setup +10.3 ps at SS in `func`, +415.5 ps in shift; hold +3.3 ps at FF, +10.6 ps at TT (r31: +2.8 ps at FF; r27: +18.0 ps, +5.8 ps) | r32 |
+| flat timing across the hierarchy, SS and FF, both modes | met | setup +10.3 ps at SS, hold +3.3 ps at FF in `func`; in shift setup +415.5 ps at SS, hold +3.3 ps at FF; the sessions also judge the boundary skew and fail on it (next row) | r32 |
+| clock skew across the partition boundary, without derates | at most 110 ps at SS | not met: up to 162.5 ps at SS, 795 of 2,681 register paths over; 97.0 ps at FF, none over; pending. Met with the boundary clusters (56.7 ps at SS; r28, commit 17f5113), whose top failed sign-off | r32 (r31: 163.3 ps; r27: 160.0 ps) |
+| top slew at SS | at most 320 ps | none over, worst 292.7 ps (r31: 2 pins over, worst 332.4 ps; r27: 290.1 ps) | r32 |
+| top clock slew at TT, port skew | 60 ps, 50 ps | 45.2 ps, 34.0 ps (r27: 46.8 ps, 46.8 ps) | r32 |
+| top static IR drop | at most 2.5% (its share of 3%) | 1.38% VDD, 1.41% VSS (estimates, typical SRAM model; r27: 1.41%) | r32 |
+| top DRC | clean | clean on the deck's sampled windows (r11: 55,017 V6 spacing markers), 0 router violations after the slew round (the ECO's route leaves 85) | r32 (r13 to r31) |
+| top channels | at most 12 um | widest 11.90 um (check_floorplan on the final top) | r32 (r13 to r31) |
+| SLVT share | at most 32% | partition 4.4%, top 4.2%, in all 4.4% (final netlists; r27: 8.1%, 3.9%, 7.9%) | r32 (r31 equal) |
 | mutants caught | 26 of 30, 14 of 20 control | partition 28, 16; top 27, 18 | RTL and benches of commit 36211ec |
 | line and branch coverage | 90% each | partition 99.8%, 99.2%; top 100%, 98.8% | RTL and benches of commit 36211ec |
-| withdrawn 256x128 SRAM in the build | none | none, on the build (1,113 files, 626 GDS) and the hand-off views | r31, `make check-withdrawn` |
-| four-state runs of the final netlists | no control output unknown after reset | partition and top (with eight partition netlists) pass (release: the partition failed at cycle 3449) | r31 (r24 to r27) |
+| withdrawn 256x128 SRAM in the build | none | none, on the build (1,169 files, 628 GDS) and the hand-off views | r32, `make check-withdrawn` |
+| four-state runs of the final netlists | no control output unknown after reset | partition and top (with eight partition netlists) pass (release: the partition failed at cycle 3449) | r32 (r24 to r31) |
 
 Figures that rest on the SRAM's typical-only timing and power model are
 estimates: every path through an SRAM, the power and the IR drop. Rows
-that name r31 come from the `make signoff` of run r31 (clean clone of
-commit 91f3c52, described under Status); `runs/signoff.csv` holds its
-figures of both levels, written by its sign-off runs with `--record`. Rows
+that name r32 come from run r32 (described under Status), whose
+`runs/signoff.csv` holds the figures of both levels. Rows that name r31
+come from the `make signoff` of run r31 (clean clone of commit 91f3c52),
+whose partition r32 reused and signed off again with the same figures. Rows
 that name r27 come from run r27 (commits f4443ff and 43049af) on the RTL
 before commit 36211ec, and rows that name r22 from the release; all are on
 extracted wires. Bench rows name the commit of the RTL they ran on.
