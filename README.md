@@ -162,11 +162,15 @@ Known weaknesses, besides the pending items:
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
-- The taps' q0 = |c0|^2 is rounded at 2^-15 like every product, so at
-  pilots of 3.6% of full scale (q0 about 42) the compensated output carries a
-  gain error of up to 1.2% (0.45% seen in the model); it puts no image in the
-  output. The specification's other fixed shifts (by, bs) keep beta within
-  about 1 / (a 2^16) at a pilot level a.
+- The taps' q0 = |c0|^2 is the sum of two products, each rounded at 2^-15,
+  so it can be off by one LSB, and r0 = 1/q0 carries that error into every
+  tap. The compensated output's gain can then be off by up to 2.4% at pilots
+  of 3.6% of full scale (q0 about 42) and by up to 3.1% near abs(c0) = 1/32
+  (q0 about 32). The ridge of 128 on the diagonal of A, which lies between
+  2^14 and 2^15 after conversion, raises the gain by a further 0.4% to 0.8%
+  at every level. Neither error puts an image in the output. The
+  specification's other fixed shifts (by, bs) keep beta within about
+  1 / (a 2^16) at a pilot level a.
 - Top mutant 2 (the image terms' positive clamp) is listed as equivalent on
   a bound that leaves the roundings of the elimination to a model search
   (`tb/README.rst`), not on a proof.
