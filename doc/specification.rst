@@ -1087,8 +1087,8 @@ extraction had left under 320 ps.
 The ECO sizes on the wires of the route stage and routes its changed nets
 afterwards, so a detour of that route is first timed at sign-off. In run
 r31 the incremental route met DRT-1231, routed again from 7,365 violations,
-and left two nets driven by SDFHx1 bus stage registers with 17.6 fF of
-wire where the route stage had 15.6 and 11.9 fF: 332.4 and 329.9 ps at
+and left two nets driven by SDFHx1 bus stage registers with 17.6 and 17.7 fF
+of wire where the route stage had 15.6 and 11.9 fF: 332.4 and 329.9 ps at
 two placement buffers against 320 ps. A second stage (``5_3_eco``) therefore
 extracts the ECO's wires in a session of its own, sizes the drivers of the
 pins over 300 ps in the same way, repairs hold and setup without margin on
