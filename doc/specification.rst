@@ -102,6 +102,7 @@ these hold:
 
 * 2L + 1 <= L_c <= 15
 * 1 <= N_c and N_c L_c <= 128
+* N_c (L_c - 2L) >= 24, the number P of observation positions (Pilot estimator)
 * S >= L_c
 * O + (N_c - 1) S + L_c - 1 <= 791
 * the active tap count is at most L, and the iteration count is 6 to 12
@@ -215,6 +216,13 @@ T and G grow with the square of the pilot level, so the shift k keeps t, g and
 the image terms of step 6 at the precision that the observations carry. With
 pilots at 3% of full scale and no image in the input, beta leaves an image
 below -30 dBc in the output.
+
+The ridge of 128 is 0.39% to 0.78% of A's diagonal. It pulls c towards zero,
+most along the directions that the observations determine poorly, and step 6
+passes that bias into beta. With few observation positions the pilot codes of
+a symbol can leave A nearly singular, and then the ridge dominates: beta can
+reach sqrt(128 / 2^14), an image of -21 dBc. The commit therefore refuses a
+pattern with fewer than 24 positions.
 
 Compensation
 ------------

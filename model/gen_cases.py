@@ -111,7 +111,7 @@ def edge_bins(bins, cfg, leak_taps, residue, shared=None):
     a, b = bins[j]
     c, d = bins[pm.BINS - 1 - j]
     b, c = shared if shared is not None else (b | 1, c | 1)
-    for step in range(4096):
+    for step in range(1 << 16):
         a_new = (a + (step // 2 + 1) * (1 if step % 2 else -1)) | 1
         moved = list(bins)
         moved[j] = (a_new, b)
@@ -405,7 +405,7 @@ def top_cases(root, seed, only):
     mixes = [
         pm.Config(taps=1, iterations=6, cluster_len=3, cluster_count=32, cluster_spacing=24, cluster_offset=10),
         pm.Config(taps=0, iterations=11, cluster_len=4, cluster_count=32, cluster_spacing=4, cluster_offset=300),
-        pm.Config(taps=1, iterations=8, cluster_len=15, cluster_count=1, cluster_spacing=15, cluster_offset=777),
+        pm.Config(taps=1, iterations=8, cluster_len=15, cluster_count=2, cluster_spacing=15, cluster_offset=762),
         pm.Config(taps=1, iterations=12, cluster_len=5, cluster_count=25, cluster_spacing=30, cluster_offset=67),
     ]
     seeds = [0x1234, 0x1234, 0xBEEF, 0xBEEF]
@@ -415,8 +415,8 @@ def top_cases(root, seed, only):
                                           cpe=degrees(cpes[s]))
                                for s in range(4)])
 
-    # one observation position; T's imaginary part just below and exactly on a multiple of t's LSB
-    cfg = pm.Config(taps=0, iterations=6, cluster_len=3, cluster_count=1, cluster_spacing=3, cluster_offset=400)
+    # fewest observation positions a commit accepts; T's imaginary part just below and exactly on a multiple of t's LSB
+    cfg = pm.Config(taps=0, iterations=6, cluster_len=3, cluster_count=24, cluster_spacing=3, cluster_offset=400)
     cases["top_edge"] = (1, [
         SymbolPlan(cfg, sym_ref=1, seed=0x5EED, index=0, mask=0xFF, cpe=degrees(10.0), edge=-1),
         SymbolPlan(cfg, seed=0x5EED, index=1, mask=0xFF, cpe=degrees(30.0), edge=0),

@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 BINS = 1584
 HALF = 792
+MIN_POSITIONS = 24
 GOLD_OFFSET = 1600
 MAX_ITERATIONS = 12
 MAX_PILOT_VALUES = 256
@@ -185,6 +186,8 @@ def config_errors(cfg, leak_taps):
         errors.append("cluster length")
     if cfg.cluster_count < 1 or cfg.pilot_count > 128:
         errors.append("cluster count")
+    if cfg.cluster_count * (cfg.cluster_len - 2 * leak_taps) < MIN_POSITIONS:
+        errors.append("observation positions")
     if cfg.cluster_spacing < cfg.cluster_len:
         errors.append("cluster spacing")
     last = cfg.cluster_offset + (cfg.cluster_count - 1) * cfg.cluster_spacing + cfg.cluster_len - 1

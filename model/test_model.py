@@ -277,6 +277,18 @@ def check_pattern():
     check("bad patterns refused", all(refused), str(refused))
     check("L_c 3 refused with LEAK_TAPS 2", bool(pm.config_errors(pm.Config(taps=2), 2)))
 
+    # observation positions, P = N_c (L_c - 2L)
+    for leak_taps, length in ((1, 3), (2, 5)):
+        few = pm.Config(taps=leak_taps, cluster_len=length, cluster_count=4, cluster_spacing=30)
+        check(f"L {leak_taps}: four clusters of {length} bins refused", pm.config_errors(few, leak_taps) == [
+            "observation positions"], str(pm.config_errors(few, leak_taps)))
+        short = pm.Config(taps=leak_taps, cluster_len=length, cluster_count=23, cluster_spacing=30)
+        check(f"L {leak_taps}: 23 positions refused", pm.config_errors(short, leak_taps) == ["observation positions"],
+              str(pm.config_errors(short, leak_taps)))
+        least = pm.Config(taps=leak_taps, cluster_len=length, cluster_count=24, cluster_spacing=30)
+        check(f"L {leak_taps}: 24 positions accepted", not pm.config_errors(least, leak_taps),
+              str(pm.config_errors(least, leak_taps)))
+
 
 def synthetic(seed, cfg, leak_taps, index=None, **channel):
     rng = np.random.default_rng(seed)
@@ -413,13 +425,14 @@ def image_left(symbol, out):
     return 20 * math.log10(max(abs(fit[1]) / abs(fit[0]), 1e-9))
 
 
-def low_level_images(leak_taps, level, seed):
+def low_level_images(leak_taps, level, seed, cfg=None, gold_seed=0x1234, index=None):
     """Eight aligned chains, pilots and QPSK data at one level per part, common phase
     only, 1 LSB of noise per part; the worst image left."""
-    cfg = pm.Config(**({} if leak_taps == 1 else dict(taps=2, cluster_len=5, cluster_count=24,
-                                                      cluster_spacing=32)))
+    if cfg is None:
+        cfg = pm.Config(**({} if leak_taps == 1 else dict(taps=2, cluster_len=5, cluster_count=24,
+                                                          cluster_spacing=32)))
     rng = np.random.default_rng(seed)
-    codes = pm.pilot_codes(0x1234, seed % 1120, cfg)
+    codes = pm.pilot_codes(gold_seed, seed % 1120 if index is None else index, cfg)
     symbols = []
     for _ in range(8):
         channel = ps.Channel(cpe=rng.uniform(-math.pi, math.pi), gain=1.0, beta=0j, ici={},
@@ -445,6 +458,34 @@ def check_low_level():
     finally:
         pm.image_shift = scaled
     check("negative: image fit without the shift k is caught", worst >= -30.0, f"worst {worst:.1f} dBc")
+
+    # every cluster shape at the fewest positions that a commit accepts
+    for leak_taps in (1, 2):
+        worst = -99.0
+        shapes = [(length, pm.MIN_POSITIONS // (length - 2 * leak_taps)) for length in range(2 * leak_taps + 1, 16)
+                  if pm.MIN_POSITIONS % (length - 2 * leak_taps) == 0]
+        for n, (length, count) in enumerate(shapes):
+            cfg = pm.Config(taps=leak_taps, cluster_len=length, cluster_count=count, cluster_spacing=length + 3)
+            for trial in range(3):
+                level = (0.030, 0.036, 0.10)[trial]
+                worst = max(worst, low_level_images(leak_taps, level, 700 + 10 * n + trial, cfg,
+                                                    gold_seed=(4099 * n + 977 * trial) % 65536))
+        check(f"L {leak_taps}, {len(shapes)} cluster shapes with {pm.MIN_POSITIONS} positions: image left below -30 dBc",
+              worst < -30.0, f"worst of {3 * len(shapes)} symbols of 8 chains {worst:.1f} dBc")
+
+    # four clusters of 2L + 1 bins, which a commit refuses, leave more than the bound
+    limit = pm.MIN_POSITIONS
+    pm.MIN_POSITIONS = 0
+    try:
+        worst = max(low_level_images(leak_taps, level, 800 + leak_taps,
+                                     pm.Config(taps=leak_taps, cluster_len=length, cluster_count=4,
+                                               cluster_spacing=spacing), gold_seed=gold_seed, index=0)
+                    for leak_taps, length, spacing, gold_seed in ((1, 3, 24, 48656), (2, 5, 30, 21655))
+                    for level in (0.032, 0.30))
+    finally:
+        pm.MIN_POSITIONS = limit
+    check("negative: image left with four clusters of 2L + 1 bins is caught", worst >= -30.0,
+          f"worst {worst:.1f} dBc")
 
 
 def check_reference():

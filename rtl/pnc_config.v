@@ -33,6 +33,9 @@ module pnc_config #(
     localparam [7:0] DEFAULT_COMBINE_MASK = 8'hFF;
 
     localparam integer MIN_LENGTH = 2 * LEAK_TAPS + 1;
+    // Below 24 observation positions the solve's ridge can leave an image
+    // above -30 dBc, so such patterns are refused.
+    localparam [10:0] MIN_POSITIONS = 11'd24;
     localparam [2:0] MAX_TAPS = LEAK_TAPS[2:0];
     localparam [3:0] MIN_CLUSTER_LEN = MIN_LENGTH[3:0];
 
@@ -119,6 +122,8 @@ module pnc_config #(
     wire [16:0] span_product = {10'd0, count_less_one} * {7'd0, staged_cluster_spacing};
     wire [17:0] span_end = {8'd0, staged_cluster_offset} + {1'b0, span_product} + {14'd0, staged_cluster_len};
     wire [10:0] pilot_count = {4'd0, staged_cluster_count} * {7'd0, staged_cluster_len};
+    wire [3:0]  cluster_positions = staged_cluster_len - MIN_CLUSTER_LEN + 4'd1;
+    wire [10:0] position_count = {4'd0, staged_cluster_count} * {7'd0, cluster_positions};
 
     wire length_ok = staged_cluster_len >= MIN_CLUSTER_LEN;
     wire count_ok = staged_cluster_count != 7'd0 && pilot_count <= 11'd128;
@@ -126,7 +131,8 @@ module pnc_config #(
     wire span_ok = span_end <= 18'd792;
     wire taps_ok = staged_taps <= MAX_TAPS;
     wire iterations_ok = staged_iterations >= 4'd6 && staged_iterations <= 4'd12;
-    wire pattern_ok = length_ok && count_ok && spacing_ok && span_ok && taps_ok && iterations_ok;
+    wire positions_ok = position_count >= MIN_POSITIONS;
+    wire pattern_ok = length_ok && count_ok && positions_ok && spacing_ok && span_ok && taps_ok && iterations_ok;
 
     // Commit and reissue
     reg        request_q;
