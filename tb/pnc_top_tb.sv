@@ -1080,7 +1080,7 @@ module pnc_top_tb;
             wait_core(slot + 10);
             wait_not_pending(20);
 
-            // Patterns that break one limit each are refused
+            // Patterns outside the limits are refused
             ring_write(TAPS, 16'd2);
             commit();
             idle_ring(4);
@@ -1103,6 +1103,20 @@ module pnc_top_tb;
             ring_write(ITERATIONS, 16'd5);
             commit();
             ring_write(ITERATIONS, 16'd11);
+
+            // Too few observation positions
+            clear_sticky(STATUS, REFUSED_PATTERN, HOLD_VALID);
+            ring_write(CLUSTER_LEN, 16'd3);
+            ring_write(CLUSTER_COUNT, 16'd4);
+            commit();
+            idle_ring(4);
+            expect_register(STATUS, HOLD_VALID | REFUSED_PATTERN);
+            clear_sticky(STATUS, REFUSED_PATTERN, HOLD_VALID);
+            ring_write(CLUSTER_COUNT, 16'd23);
+            commit();
+            ring_write(CLUSTER_LEN, 16'd4);
+            ring_write(CLUSTER_COUNT, 16'd32);
+
             expect_staged(symbol_id(CFGMIX, 1));
             idle_ring(4);
             expect_register(STATUS, HOLD_VALID | REFUSED_PATTERN);
