@@ -222,7 +222,15 @@ most along the directions that the observations determine poorly, and step 6
 passes that bias into beta. With few observation positions the pilot codes of
 a symbol can leave A nearly singular, and then the ridge dominates: beta can
 reach sqrt(128 / 2^14), an image of -21 dBc. The commit therefore refuses a
-pattern with fewer than 24 positions.
+pattern with fewer than 24 positions. In exact arithmetic
+(``model/ridge_bias.py``) the ridge then leaves at most -39.5 dBc of image
+with the reset pattern over every seed and symbol index. Over 10^6 random
+seeds and indices for each cluster shape of 24 to 32 positions the worst is
+-38.0 dBc (L = 2, 12 clusters of 6 bins), and over 10^5 for each shape of
+33 to 128 positions -41.8 dBc. These are samples, and with the reset pattern
+10^6 samples found 2.6 dB less than every code. On the worst codes found, the
+bit-exact model leaves at most -36.4 dBc at pilots of 3.15% to 30% of full
+scale.
 
 Compensation
 ------------
@@ -738,6 +746,11 @@ commit   change                                              reason
          step 6 by 2^k, with k taken from the bit length of  3.6% of full scale and no
          G (Solve)                                           image: beta of -1/16 - j/16
                                                              left an image of -21 dBc
+2245ef3  the commit refuses a pilot pattern with fewer than   model, no image in the
+         24 observation positions (Pilot pattern, Solve)     input, four clusters of
+                                                             2L + 1 bins: the ridge's
+                                                             bias in beta left an image
+                                                             of -23.7 dBc
 =======  ==================================================  ==========================
 
 Clock distribution

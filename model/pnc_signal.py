@@ -95,6 +95,17 @@ def make_symbol(rng, cfg, codes, channel):
     return Symbol(quantize(received), sent, pilot_mask, channel, taps)
 
 
+def low_level_symbols(rng, cfg, codes, level, chains=8):
+    """Pilots and QPSK data at one level per part, a random common phase a chain,
+    no leakage or image, 1 LSB of noise per part."""
+    symbols = []
+    for _ in range(chains):
+        channel = Channel(cpe=rng.uniform(-np.pi, np.pi), gain=1.0, beta=0j, ici={}, noise=np.sqrt(2) / FULL_SCALE,
+                          pilot_level=level, data_level=level * np.sqrt(2), modulation="qpsk")
+        symbols.append(make_symbol(rng, cfg, codes, channel))
+    return symbols
+
+
 def evm(values, reference):
     return float(np.sqrt(np.mean(np.abs(values - reference) ** 2) / np.mean(np.abs(reference) ** 2)))
 

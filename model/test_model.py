@@ -433,12 +433,7 @@ def low_level_images(leak_taps, level, seed, cfg=None, gold_seed=0x1234, index=N
                                                           cluster_spacing=32)))
     rng = np.random.default_rng(seed)
     codes = pm.pilot_codes(gold_seed, seed % 1120 if index is None else index, cfg)
-    symbols = []
-    for _ in range(8):
-        channel = ps.Channel(cpe=rng.uniform(-math.pi, math.pi), gain=1.0, beta=0j, ici={},
-                             noise=math.sqrt(2) / 32768, pilot_level=level, data_level=level * math.sqrt(2),
-                             modulation="qpsk")
-        symbols.append(ps.make_symbol(rng, cfg, codes, channel))
+    symbols = ps.low_level_symbols(rng, cfg, codes, level)
     results, _ = pm.top_model([s.bins for s in symbols], cfg, leak_taps, codes, [pm.REF_RESET] * 8, 1, 0xFF)
     return max(image_left(s, r.out) for s, r in zip(symbols, results))
 

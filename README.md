@@ -162,13 +162,29 @@ Known weaknesses, besides the pending items:
 - The ECO's sizing and slew buffers read the violators from the text of
   `report_check_types`; a line in another format is skipped, which would
   show as pins left over the limit rather than as an error.
-- The taps' q0 = |c0|^2 is the sum of two products, each rounded at 2^-15,
-  so it can be off by one LSB, and r0 = 1/q0 carries that error into every
-  tap. The compensated output's gain can then be off by up to 2.4% at pilots
-  of 3.6% of full scale (q0 about 42) and by up to 3.1% near abs(c0) = 1/32
-  (q0 about 32). The ridge of 128 on the diagonal of A, which lies between
-  2^14 and 2^15 after conversion, raises the gain by a further 0.4% to 0.8%
-  at every level. Neither error puts an image in the output. The
+- The compensated output's gain carries three errors of the fit and the
+  taps. The ridge of 128 on the diagonal of A lowers c0, and so raises the
+  gain: by 0.78% to 1.52% with the reset pattern over every seed and symbol
+  index, by up to 1.49% with the other patterns of 24 to 32 observation
+  positions and by up to 1.27% from 33 positions up (exact arithmetic,
+  `model/ridge_bias.py`; the last two are samples of 10^6 and 10^5 random
+  seeds and indices for each cluster shape, not every code). The taps'
+  q0 = |c0|^2 sums two products, each rounded at 2^-15, so it can be off by
+  one LSB, and r0 = 1/q0 carries that into every tap: up to 2.4% at pilots
+  of 3.6% of full scale (q0 about 42) and 3.1% near abs(c0) = 1/32 (q0
+  about 32). The other roundings (c0's own, mul(c0I, r0), recip) add -0.5%
+  to +0.4% at pilots from 3.6% up and -2.2% to +0.5% at 3.15%. In the
+  bit-exact model with the reset pattern (`model/ridge_bias.py --model 500`,
+  eight chains a symbol, common phase only, no image) the gain error is
+  -2.2% to +4.0% at pilots of 3.15%, -0.1% to +3.0% at 3.6% and +0.4% to
+  +1.3% from 10% up; on the worst codes found by the samples it reaches
+  +3.7% at 3.15%. Unlike q0's error, the ridge's bias also reaches beta
+  through step 6 of the iterations and leaves a small image: at most
+  -39.5 dBc with the reset pattern over every code in exact arithmetic,
+  -42.8 dBc in those model runs and -36.4 dBc in the model on the worst
+  codes found. With fewer than 24 positions the ridge could leave up
+  to -21 dBc of image and several percent of gain error, so a commit
+  refuses those patterns (specification, Pilot pattern and Solve). The
   specification's other fixed shifts (by, bs) keep beta within about
   1 / (a 2^16) at a pilot level a.
 - Top mutant 2 (the image terms' positive clamp) is listed as equivalent on
@@ -179,7 +195,7 @@ Known weaknesses, besides the pending items:
 |---|---|---|---|
 | iterations per symbol | at least 6 | 6 (top workload), 12 (partition workload) | sign-off benches of r31 on the RTL of 36211ec; their gate-level runs on r31's netlists pass |
 | cycles from `sym_go` to last output bin | at most 8,920 | 7,618 (partition, 12 iterations) | partition sign-off bench of r31, RTL of 36211ec |
-| image left in the output, no image in the input, pilots from 3% of full scale | below -30 dBc (the fit never worse than no image correction) | -48.3 dBc worst over eight chains at 3.0% to 30% (model self-check); the RTL matches the model bit for bit on `chain_low` (3.6% to 30%) | model and partition bench, commit 36211ec |
+| image left in the output, no image in the input, pilots from 3% of full scale | below -30 dBc (the fit never worse than no image correction) | -47.0 dBc worst over eight chains at 3.0% to 30%, every cluster shape of 24 positions included (model self-check); -36.4 dBc in the model on the worst codes that `model/ridge_bias.py` found; patterns under 24 positions are refused at commit (top bench `cfgmix`); the RTL matches the model bit for bit on `chain_low` (3.6% to 30%) | model, commit 2245ef3; benches, commits 36211ec (partition) and e9934da (top) |
 | combine round trip | at most 11 cycles | 7, measured at the partition pins on the RTL (r31's top sign-off bench, RTL of 36211ec) and on the routed netlists of earlier runs; 7 derived | top bench with `-DPNC_PARTITION_PINS`, commit 3a0a536 (RTL); final netlists of r18 (top) and r17 (partition), commit b83d6f8; final netlists of r22, all eleven runs |
 | partition setup slack at SS, routed, extracted | met | +13.4 ps (r27: +24.0 ps; release: +9.9 ps) | r31 (r27; release: r07 to r22) |
 | partition hold slack at FF, routed, extracted | met | +13.8 ps (r27: +13.8 ps; release: +3.1 ps) | r31 (r27; release: r07 to r22) |
