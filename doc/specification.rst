@@ -227,8 +227,10 @@ pattern with fewer than 24 positions. In exact arithmetic
 with the reset pattern over every seed and symbol index. Over 10^6 random
 seeds and indices for each cluster shape of 24 to 32 positions the worst is
 -38.0 dBc (L = 2, 12 clusters of 6 bins), and over 10^5 for each shape of
-33 to 128 positions -41.8 dBc. These are samples, and with the reset pattern
-10^6 samples found 2.6 dB less than every code. On the worst codes found, the
+33 to 128 positions -41.8 dBc. These are samples. Every code of the shape
+with the worst sample at each L gives -38.0 dBc (L = 2, as sampled) and
+-38.8 dBc (L = 1, two clusters of 14, sampled -40.2 dBc), and every code of
+the reset pattern 2.6 dB more than its 10^6 samples. On the worst codes found, the
 bit-exact model leaves at most -36.4 dBc at pilots of 3.15% to 30% of full
 scale.
 
