@@ -748,9 +748,9 @@ commit   change                                              reason
          step 6 by 2^k, with k taken from the bit length of  3.6% of full scale and no
          G (Solve)                                           image: beta of -1/16 - j/16
                                                              left an image of -21 dBc
-2245ef3  the commit refuses a pilot pattern with fewer than   model, no image in the
-         24 observation positions (Pilot pattern, Solve)     input, four clusters of
-                                                             2L + 1 bins: the ridge's
+2245ef3  the commit refuses a pilot pattern with fewer       model, no image in the
+         than 24 observation positions (Pilot pattern,       input, four clusters of
+         Solve)                                              2L + 1 bins: the ridge's
                                                              bias in beta left an image
                                                              of -23.7 dBc
 =======  ==================================================  ==========================
