@@ -106,6 +106,16 @@ def low_level_symbols(rng, cfg, codes, level, chains=8):
     return symbols
 
 
+def output_fit(symbol, out):
+    """Least-squares fit of the data bins of a compensated output to a x[n] +
+    b conj(x[1583 - n]), where x is the sent symbol over twice the pilot level,
+    so that a = 1 is the nominal gain."""
+    data = ~symbol.pilot_mask
+    sent = symbol.sent / (2 * symbol.channel.pilot_level)
+    design = np.column_stack([sent, np.conj(sent[::-1])])[data]
+    return np.linalg.lstsq(design, bins_to_complex(out)[data], rcond=None)[0]
+
+
 def evm(values, reference):
     return float(np.sqrt(np.mean(np.abs(values - reference) ** 2) / np.mean(np.abs(reference) ** 2)))
 

@@ -39,17 +39,18 @@ def exact_fit(inits, cluster_len, cluster_count, leak_taps, iterations=range(6, 
     lower = values[:, 0::2]
     upper = values[:, 1::2]
 
-    # observation rows, lower then upper sideband of every position
+    # observation rows, lower then upper sideband of every position; with
+    # contiguous clusters from bin 0 a position's bin is its pilot index
+    packed = pm.Config(cluster_len=cluster_len, cluster_count=cluster_count, cluster_spacing=cluster_len,
+                       cluster_offset=0)
     rows, y, mirror = [], [], []
-    for cluster in range(cluster_count):
-        for offset in range(leak_taps, cluster_len - leak_taps):
-            q = cluster * cluster_len + offset
-            rows.append(np.stack([lower[:, q - l] for l in range(-leak_taps, leak_taps + 1)], 1))
-            y.append(lower[:, q])
-            mirror.append(upper[:, q])
-            rows.append(np.stack([upper[:, q + l] for l in range(-leak_taps, leak_taps + 1)], 1))
-            y.append(upper[:, q])
-            mirror.append(lower[:, q])
+    for q in pm.observation_positions(packed, leak_taps):
+        rows.append(np.stack([lower[:, q - l] for l in range(-leak_taps, leak_taps + 1)], 1))
+        y.append(lower[:, q])
+        mirror.append(upper[:, q])
+        rows.append(np.stack([upper[:, q + l] for l in range(-leak_taps, leak_taps + 1)], 1))
+        y.append(upper[:, q])
+        mirror.append(lower[:, q])
     a = np.stack(rows, 1)
     y = np.stack(y, 1)
     mirror = np.stack(mirror, 1)
@@ -104,9 +105,7 @@ def model_symbols(args, cfg, rng):
         symbols = ps.low_level_symbols(rng, cfg, codes, level)
         results, _ = pm.top_model([x.bins for x in symbols], cfg, cfg.taps, codes, [pm.REF_RESET] * 8, 1, 0xFF)
         for x, result in zip(symbols, results):
-            data = ~x.pilot_mask
-            design = np.column_stack([x.sent, np.conj(x.sent[::-1])])[data] / (2 * level)
-            fit = np.linalg.lstsq(design, ps.bins_to_complex(result.out)[data], rcond=None)[0]
+            fit = ps.output_fit(x, result.out)
             c0 = result.c[cfg.taps]
             q0 = pm.add(pm.mul(c0[0], c0[0]), pm.mul(c0[1], c0[1]))
             rounding = (c0[0] ** 2 + c0[1] ** 2) / 32768 / q0
@@ -127,6 +126,25 @@ def model_symbols(args, cfg, rng):
         print(f"{100 * level:5.2f}%   {parts[:, 0].max():7.1f}   {spans}", flush=True)
 
 
+def worst_over(pool, inits, shape, leak_taps, progress=False):
+    """Worst image, its c_init, and the range of c0 of one cluster shape over inits."""
+    jobs = [(inits[k:k + CHUNK], shape[0], shape[1], leak_taps) for k in range(0, len(inits), CHUNK)]
+    worst, worst_init, low, high = 0.0, 0, 9.0, 0.0
+    for done, (image, init, c0_low, c0_high) in enumerate(pool.imap_unordered(chunk_worst, jobs), 1):
+        if image > worst or (image == worst and init > worst_init):
+            worst, worst_init = image, init
+        low = min(low, c0_low)
+        high = max(high, c0_high)
+        if progress and done % 500 == 0:
+            print(f"  {done} of {len(jobs)} chunks", flush=True)
+    return worst, worst_init, low, high
+
+
+def describe(image, init, low, high):
+    return (f"image up to {20 * np.log10(image):6.1f} dBc (seed {init >> 11}, index {init & 2047})  "
+            f"c0 lowered by {100 * (1 - high):.2f}% to {100 * (1 - low):.2f}%")
+
+
 def sweep(args, shapes):
     """Worst image and c0 bias of each cluster shape over random seeds and indices."""
     rng = np.random.default_rng(args.rng)
@@ -135,15 +153,9 @@ def sweep(args, shapes):
           f"(rng {args.rng}) each, 6 to 12 iterations, {args.workers} workers", flush=True)
     with multiprocessing.Pool(args.workers) as pool:
         for length, count in shapes:
-            jobs = [(inits[k:k + CHUNK], length, count, args.leak_taps) for k in range(0, len(inits), CHUNK)]
-            parts = pool.map(chunk_worst, jobs)
-            image, init = max((part[0], part[1]) for part in parts)
-            low = min(part[2] for part in parts)
-            high = max(part[3] for part in parts)
             positions = count * (length - 2 * args.leak_taps)
-            print(f"P {positions:3d}  L_c {length:2d}  N_c {count:3d}  image up to {20 * np.log10(image):6.1f} dBc "
-                  f"(seed {init >> 11}, index {init & 2047})  c0 lowered by {100 * (1 - high):.2f}% to "
-                  f"{100 * (1 - low):.2f}%", flush=True)
+            figures = describe(*worst_over(pool, inits, (length, count), args.leak_taps))
+            print(f"P {positions:3d}  L_c {length:2d}  N_c {count:3d}  {figures}", flush=True)
 
 
 def every_code(args):
@@ -151,19 +163,9 @@ def every_code(args):
     inits = (np.arange(SEEDS)[:, None] * 2048 + np.arange(INDICES)[None, :]).ravel()
     print(f"L {args.leak_taps}, L_c {args.cluster_len}, N_c {args.cluster_count}, every seed and index, "
           f"{len(inits)} symbols, 6 to 12 iterations, {args.workers} workers", flush=True)
-    jobs = [(inits[k:k + CHUNK], args.cluster_len, args.cluster_count, args.leak_taps)
-            for k in range(0, len(inits), CHUNK)]
-    worst, worst_init, low, high = 0.0, 0, 9.0, 0.0
     with multiprocessing.Pool(args.workers) as pool:
-        for done, (image, init, c0_low, c0_high) in enumerate(pool.imap_unordered(chunk_worst, jobs), 1):
-            if image > worst:
-                worst, worst_init = image, init
-            low = min(low, c0_low)
-            high = max(high, c0_high)
-            if done % 500 == 0:
-                print(f"  {done} of {len(jobs)} chunks", flush=True)
-    print(f"image up to {20 * np.log10(worst):.1f} dBc (seed {worst_init >> 11}, index {worst_init & 2047}); "
-          f"c0 lowered by {100 * (1 - high):.2f}% to {100 * (1 - low):.2f}%", flush=True)
+        figures = worst_over(pool, inits, (args.cluster_len, args.cluster_count), args.leak_taps, progress=True)
+    print(describe(*figures), flush=True)
 
 
 def main():

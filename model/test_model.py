@@ -418,10 +418,7 @@ def check_top():
 def image_left(symbol, out):
     """Image left in the output, dBc: a least-squares fit of the data bins to the sent
     symbols and their mirrors."""
-    data = ~symbol.pilot_mask
-    sent = symbol.sent
-    design = np.column_stack([sent, np.conj(sent[::-1])])[data]
-    fit = np.linalg.lstsq(design, ps.bins_to_complex(out)[data], rcond=None)[0]
+    fit = ps.output_fit(symbol, out)
     return 20 * math.log10(max(abs(fit[1]) / abs(fit[0]), 1e-9))
 
 
